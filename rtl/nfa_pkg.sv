@@ -20,4 +20,25 @@ package nfa_pkg;
   // Configuration bus word address within one slice's tables
   localparam int CFG_ADDR_BITS = 9;
 
+  // Slice internals
+  localparam int CLASS_BITS = 6;
+  localparam int CLASSES = 64;
+  localparam int GROUP_SIZE = 256;
+  localparam int HALF_SIZE = 128;
+  localparam int WORD_BITS = 32;
+  localparam int TABLE_WORDS = POSITIONS / WORD_BITS;
+  localparam int GROUP_WORDS = GROUP_SIZE / WORD_BITS;
+  localparam int STAGE_WORDS = GROUP_SIZE / WORD_BITS;
+  localparam int GROUP_BITS = POSITION_BITS - 8;
+  localparam int CHUNKS = 4;
+  localparam int QUEUE_INDEX_BITS = 4;
+  localparam int ANNOUNCE_DEPTH = 16;
+  localparam int ANNOUNCE_INDEX_BITS = 4;
+  localparam int RESET_TAIL = 8;
+
+  // Restore sources at a flow switch
+  localparam logic [1:0] RESTORE_STORE = 2'd0;
+  localparam logic [1:0] RESTORE_FORWARD = 2'd1;
+  localparam logic [1:0] RESTORE_ZERO = 2'd2;
+
 endpackage

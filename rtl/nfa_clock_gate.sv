@@ -1,0 +1,17 @@
+// Clock gate wrapper
+
+module nfa_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic clk_gated
+);
+
+  ICGx2_ASAP7_75t_R u_cell (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(clk_gated)
+  );
+
+endmodule
