@@ -203,8 +203,9 @@ pattern is laid out from a start position upward, one position a symbol, and
 never crosses the end of a slice.
 
 The vector of a flow is cleared by the start flag, by the core reset (every
-flow), and by every accepted write to a pattern table (every flow, including
-the one being scanned when the engine was disabled). A vector is otherwise
+flow), and by every accepted write to a pattern table of any slice, staging
+words included (every flow in every slice, including the one being scanned
+when the engine was disabled). A vector is otherwise
 kept between the segments of its flow, however many other flows come
 between them.
 
@@ -316,7 +317,8 @@ register is 32 bits wide. Fields not listed read as 0 and ignore writes.
 
 ``IDLE`` is 1 when no segment is being received or held, the decoder and
 slices hold no byte, and no event is held in a slice, the merge unit or on
-``m_axis``. A segment that has begun keeps the engine busy until its last
+``m_axis``. A partial escape that a flow keeps between its segments does not
+count, because it waits for the flow's next segment. A segment that has begun keeps the engine busy until its last
 beat arrives and is scanned.
 
 The pattern tables of slice *s* lie at 0x4000 + 0x1000 *s*. They are written

@@ -1,0 +1,284 @@
+Verification plan
+=================
+
+The engine is verified at its ports by one self-checking testbench,
+``nfa_engine_tb``. It drives the two streams and the AHB-Lite slave, and it
+compares everything that the engine returns with a reference model written
+from the Engine interface document. The bench never looks inside the design,
+so it runs unchanged on the RTL and on every netlist.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``tb/nfa_model.sv``
+     - Reference model (package ``nfa_model``): the decoder of every flow with
+       its offset and partial escape, the tables and vectors of each slice
+       with the vector equation, the event order, and the register and table
+       map with every access outcome.
+   * - ``tb/nfa_scoreboard.sv``
+     - Scoreboard (package ``nfa_scoreboard``): one expected-event queue per
+       slice, the reset history as the fabric side sees it, the access
+       judgement and the figures.
+   * - ``tb/nfa_stimulus.sv``
+     - Random numbers, segments, a pattern compiler that turns pattern text
+       into class maps, bits and reach words, and a traffic generator that
+       keeps one text stream per flow and cuts it into segments.
+   * - ``tb/nfa_ahb_master.sv``
+     - AHB-Lite master with pipelined transfers, bursts, IDLE and BUSY
+       transfers, an unselected slave and a held ``ahb_ready``. It also
+       checks every response the slave gives.
+   * - ``tb/nfa_stream_source.sv``
+     - Ingress source. It holds a beat until it is taken, inserts gaps, fills
+       the ignored fields (``tkeep`` before the last beat, ``tuser`` after the
+       first, unkept bytes) with random values and keeps the low bytes of the
+       last beat with a random ``tkeep`` of the right count.
+   * - ``tb/nfa_stream_sink.sv``
+     - ``m_axis_tready`` patterns: always high, random, low, toggling and
+       periodic.
+   * - ``tb/nfa_engine_tb.sv``
+     - The top: clocks, resets, the engine, the monitors and the runs.
+
+``clk`` runs at the period given by ``+period_ns`` (0.694 ns by default) and
+``hclk`` at 1.25 ns, started 0.313 ns later, so the two clocks slide past
+each other through every phase. Reset edges are placed at least 4 ps away
+from every clock edge. Each run starts with both resets asserted for 24
+edges of each clock (16 in ``reset_minimum``), reads ``ID`` in the first
+cycle that takes transfers, and reads ``PARAMS``. The model takes
+``POSITIONS`` and the number of slices from ``PARAMS``, and every pattern
+layout is derived from them.
+
+A pattern set is loaded by the writes that bring the model's view of the
+tables to the set. Because the core reset leaves the reach table as it was,
+the first load commits a reach word for every group and every class that
+the class map uses, class 0 included. The model marks any reach bit, stage
+word or table word whose state a reset made uncertain, and it fails a run
+that scans through such a bit. Every load touches all four slices, so that
+the vector clear after a table write is the same whichever slice was
+written.
+
+What is checked
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Interface
+     - Check
+   * - ``m_axis``
+     - Every event taken is compared with the head of its slice's queue:
+       flow, slice, position and offset. An event found further down is
+       reported as loss, any other as a mismatch. ``tvalid`` and ``tdata``
+       hold until the event is taken. At the end every queue is empty.
+   * - ``s_axis``
+     - No beat is taken while ``rst_n`` is low or in the two ``clk`` edges
+       after it rises, and no segment starts while ``CONTROL.ENABLE`` is 0.
+       A begun segment must be taken to its end (watchdog).
+   * - Resets
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low 5 ps after ``rst_n``
+       falls and at every edge while it is low. ``ahb_readyout`` is high and
+       ``ahb_resp`` low from the second ``hclk`` edge after ``hresetn`` falls.
+   * - AHB-Lite
+     - Each transfer has at least one wait state, ERROR takes exactly two
+       cycles, and the bus reads OKAY with no wait state outside a data
+       phase, after IDLE and BUSY transfers, for an unselected slave and while
+       ``ahb_ready`` is held low by another slave.
+   * - Access outcomes
+     - Every transfer's response is predicted from the access table. Table
+       writes are predicted as refused when ``ENABLE`` is 1, a segment is
+       open or events are outstanding, and as accepted once ``STATUS.IDLE``
+       has read 1 with no beat since. Refused writes must change nothing.
+   * - Registers
+     - ``ID``, ``PARAMS`` and ``CONTROL`` read as written, unlisted bits read
+       0, ``STATUS.IDLE`` never reads 1 while a segment is open or an event is
+       outstanding, and ``STATUS.ENABLE`` equals ``CONTROL.ENABLE`` with no
+       segment open. ``SEGMENTS`` and ``EVENTS`` lie between the port counts
+       at the address phase and at completion.
+   * - Core reset on the bus
+     - ``BRIDGE`` reads 0 from the fourth ``hclk`` edge after ``rst_n`` falls
+       and 1 from the fourth after the core's reset ends. An access to a
+       core-side address that is in progress when ``rst_n`` falls must end
+       with ERROR if it completes five or more ``hclk`` edges after the fall.
+       An access that starts while ``BRIDGE`` reads 0 must end with ERROR.
+   * - Watchdog
+     - Every run fails if nothing moves (no beat, event or access) for 20 us,
+       or when it passes its time limit, and every wait in a run has its own
+       limit.
+
+The margins of four and five edges are one edge wider than the three edges
+that the Engine interface document gives for the synchronizer, because the
+slave registers every output.
+
+Runs
+----
+
+Each run is one plusargs entry of the bench and runs from the project root.
+The references to findings are to the Design review document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - What it covers
+     - Answers
+   * - ``+test=workload``
+     - Tables of all four slices with patterns in every group, across group
+       boundaries and at the last position. Four latency probes (one beat on
+       a new flow into an idle engine), the 1,024-byte segment probe, about
+       39 KB of unescaped traffic on 48 flows with the source never idle, a
+       segment of 263 beats, and then 9 KB of mixed traffic with escapes,
+       start flags, ingress gaps and a random ``m_axis_tready``. Prints the
+       three figures and the activity window for power.
+     - findings 5, 6 and 13
+   * - ``+test=tables``
+     - Every register, the unmapped addresses, every size and alignment,
+       writes to read-only registers and reads of tables, IDLE, BUSY and
+       unselected transfers, ``ahb_ready`` held low, bursts, a load of every
+       word of slice 0 after a long idle time, writes refused while
+       ``ENABLE`` is 1, while a segment is half received and while an event
+       waits on ``m_axis``, accesses while the core is in reset, cleared
+       tables and a kept reach table after ``rst_n``, and the staged word
+       cleared by ``rst_n``.
+     - finding 8 (table load at idle)
+   * - ``+test=streams``
+     - Dense hits in one slice (``aa``, ``q+``) under a toggling
+       ``m_axis_tready``, in all four slices (``x``) under a random one,
+       ``m_axis_tready`` low until ingress stops and then released, ingress
+       gaps, and event bursts from four slices.
+     - findings 1, 2 (stalls) and 13
+   * - ``+test=decode``
+     - ``%61b``, ``%4z``, ``%%41``, case folding, escapes split across
+       segments with other flows between, a restart after ``100%`` and after
+       ``%4`` (also by an empty start segment), a start segment ``%`` followed
+       by ``62`` with and without another flow between, one-byte segments
+       and single-byte escapes under stalls, ``?xab`` for the order within a
+       pair, short A, B, A segments, empty segments, a 263-beat segment with
+       a match and an escape at its split, and a full segment list.
+     - findings 2, 3, 5 and 7, cases R3 and R4
+   * - ``+test=flows``
+     - All 64 flows hold part of a match while the others run, then random
+       interleaving of all flows with short, long and escaped segments.
+     - finding 5
+   * - ``+test=reload``
+     - Flow 3 ends in ``a``, ``dc`` is loaded, flow 3 goes on with ``c``, with
+       and without flow 8 between. A vector saved before a reload, offsets
+       and partial escapes carried over a reload, a refused write that keeps
+       the vectors, and reloads between bursts of traffic.
+     - finding 10, case R1
+   * - ``+test=idle_events``
+     - Events sent while ``m_axis_tready`` is low, the engine left alone
+       until its slices idle, ``m_axis_tready`` raised later, three times,
+       and traffic with many events afterwards.
+     - finding 8 (events draining), case R2
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-traffic with register reads running and a
+       write in the first ``hclk`` cycle after the core's reset ends, three
+       times. Tables, flow offsets, escapes and vectors cleared and the reach
+       table kept. Reset after a long idle time, and reset while 300 or more
+       events wait on ``m_axis``.
+     - findings 8 (reset with gates closed) and 9
+   * - ``+test=fabric_reset``
+     - ``hresetn`` alone in mid-traffic with reads or writes running, an
+       access in the first cycle that takes transfers, a ``CONTROL`` write
+       cut by ``hresetn`` and read back, and both resets in mid-traffic with
+       either released first.
+     - finding 9
+   * - ``+test=reset_minimum``
+     - Power-up with both resets at the minimum length, then ``rst_n`` alone,
+       ``hresetn`` alone and both together at the minimum length in
+       mid-traffic, each followed by an access in the first cycle.
+     - finding 9
+   * - ``+test=reset_sweep``
+     - ``rst_n``, ``hresetn`` and both started in each ``hclk`` cycle (with a
+       varying fraction) of a ``STATUS`` or ``SEGMENTS`` read, a ``CONTROL``
+       write and a ``REACH_COMMIT`` write, at the minimum length, each
+       followed by a check of ``CONTROL``.
+     - finding 9
+   * - ``+test=random +seed=1``
+     - Random patterns over a small alphabet with ``%`` and digits, random
+       traffic, ready patterns and gaps, ``ENABLE`` cleared in mid-segment,
+       and reloads.
+     - all of the above at random
+
+Findings 4, 11 and 12 concern wiring, the outline and the clock tree, and no
+bench run can show them.
+
+Figures
+-------
+
+The workload run prints these lines, and the sign-off command judges them
+against the engine's goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Line
+     - Measurement
+   * - ``FIGURE match_latency_cycles``
+     - The largest number of ``clk`` cycles from the acceptance of a probe
+       beat to the acceptance of its event, over four probes. Each probe is
+       one 8-byte beat on a new flow whose last byte completes a pattern,
+       sent when ``STATUS.IDLE`` has read 1 and 200 more cycles have passed.
+   * - ``FIGURE segment_cycles``
+     - Cycles from the acceptance of the first beat of a new flow's
+       1,024-byte unescaped segment, sent into an idle engine, to the
+       acceptance of the event for its last byte.
+   * - ``FIGURE bytes_per_cycle``
+     - Payload bytes accepted over the cycles between the first beat taken
+       after ``s_axis_tready`` has been low for two cycles with the source
+       valid (the buffer is full) and the last beat of the unescaped traffic,
+       with ``m_axis_tready`` high throughout. These segments are 576 to
+       1,500 bytes long and even, so the segment buffer, not the segment
+       list, limits ingress.
+
+The run also prints the average over the whole sustained run, fill and
+drain included, and the times at which its traffic starts and ends, which
+you can use as the window for power.
+
+Building and running
+--------------------
+
+From the project root, build with the RTL, the memory models and a model of
+the clock-gate cell (the sign-off command supplies the kit's own):
+
+.. code-block:: none
+
+   verilator --binary --timing -Wno-fatal --top-module nfa_engine_tb -Irtl \
+       rtl/nfa_pkg.sv <other rtl/*.sv> rtl/models/*.sv <clock-gate model> \
+       tb/*.sv
+   obj_dir/Vnfa_engine_tb +test=workload +period_ns=0.694
+
+The bench files include their packages by path from the project root, with
+guards, so they build in any order. A run ends with ``BENCH PASS`` or with
+``BENCH FAIL`` and the number of errors, and each error line gives the time,
+the ``clk`` cycle, what was expected and what was seen. A run stops after 20
+errors. The twelve runs take about 25 s together on the RTL at full size.
+A run that fails on the current design is listed in ``tb/pending`` with its
+reason.
+
+Limits of the bench
+-------------------
+
+These are not checked.
+
+* Offsets near 2\ :sup:`45` and counters near 2\ :sup:`32` are not reached.
+* A repeated write has no visible effect, so the rule that no reset repeats
+  an access is checked only for created and lost writes.
+* The event rate of one event a cycle with an empty merge queue, and 0.5
+  otherwise, is exercised but not measured.
+* The single-cycle ``s_axis_tready`` drops for buffer bank conflicts are
+  allowed anywhere.
+* ``STATUS.ENABLE`` is compared only with no segment open, and ``IDLE`` is
+  only checked for reading 1 too early and for reaching 1 in time.
+* Scan ports are held at 0 and ``scan_out`` is not read.
+* Whether a write to one slice's tables also clears the other slices'
+  vectors is not distinguished, because every load writes to all four
+  slices.

@@ -1,0 +1,1878 @@
+// Engine testbench
+
+`timescale 1ns/1ps
+
+`include "tb/nfa_model.sv"
+`include "tb/nfa_stimulus.sv"
+`include "tb/nfa_scoreboard.sv"
+
+module nfa_engine_tb;
+
+  import nfa_model::*;
+  import nfa_stimulus::*;
+  import nfa_scoreboard::*;
+
+  localparam real HCLK_PERIOD = 1.25;
+  localparam real HCLK_PHASE = 0.313;
+  localparam int RESET_EDGES = 16;
+
+  // Clocks and resets
+  real period_ns = 0.694;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  // Ingress
+  logic [63:0] s_tdata;
+  logic [7:0] s_tkeep;
+  logic s_tlast;
+  logic [6:0] s_tuser;
+  logic s_tvalid;
+  logic s_tready;
+
+  // Match events
+  logic [63:0] m_tdata;
+  logic m_tvalid;
+  logic m_tready;
+
+  // AHB-Lite
+  logic ahb_sel;
+  logic [31:0] ahb_addr;
+  logic [1:0] ahb_trans;
+  logic ahb_write;
+  logic [2:0] ahb_size;
+  logic [2:0] ahb_burst;
+  logic [3:0] ahb_prot;
+  logic [31:0] ahb_wdata;
+  logic ahb_ready;
+  logic ahb_readyout;
+  logic [31:0] ahb_rdata;
+  logic ahb_resp;
+
+  // Scan, held in functional mode
+  logic [35:0] scan_out;
+
+  nfa_engine dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .s_axis_tdata  (s_tdata),
+    .s_axis_tkeep  (s_tkeep),
+    .s_axis_tlast  (s_tlast),
+    .s_axis_tuser  (s_tuser),
+    .s_axis_tvalid (s_tvalid),
+    .s_axis_tready (s_tready),
+    .m_axis_tdata  (m_tdata),
+    .m_axis_tvalid (m_tvalid),
+    .m_axis_tready (m_tready),
+    .ahb_sel       (ahb_sel),
+    .ahb_addr      (ahb_addr),
+    .ahb_trans     (ahb_trans),
+    .ahb_write     (ahb_write),
+    .ahb_size      (ahb_size),
+    .ahb_burst     (ahb_burst),
+    .ahb_prot      (ahb_prot),
+    .ahb_wdata     (ahb_wdata),
+    .ahb_ready     (ahb_ready),
+    .ahb_readyout  (ahb_readyout),
+    .ahb_rdata     (ahb_rdata),
+    .ahb_resp      (ahb_resp),
+    .scan_en       (1'b0),
+    .scan_in       (36'b0),
+    .scan_out      (scan_out)
+  );
+
+  nfa_ahb_master ahb (
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .ahb_sel      (ahb_sel),
+    .ahb_addr     (ahb_addr),
+    .ahb_trans    (ahb_trans),
+    .ahb_write    (ahb_write),
+    .ahb_size     (ahb_size),
+    .ahb_burst    (ahb_burst),
+    .ahb_prot     (ahb_prot),
+    .ahb_wdata    (ahb_wdata),
+    .ahb_ready    (ahb_ready),
+    .ahb_readyout (ahb_readyout),
+    .ahb_rdata    (ahb_rdata),
+    .ahb_resp     (ahb_resp)
+  );
+
+  nfa_stream_source source (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tdata  (s_tdata),
+    .tkeep  (s_tkeep),
+    .tlast  (s_tlast),
+    .tuser  (s_tuser),
+    .tvalid (s_tvalid),
+    .tready (s_tready)
+  );
+
+  nfa_stream_sink sink (
+    .clk    (clk),
+    .tready (m_tready)
+  );
+
+  // Run settings
+  string test = "workload";
+  int seed = 1;
+  real limit_ns = 400000.0;
+
+  // Bench state
+  nfa_scoreboard board = new();
+  nfa_engine_model model = null;
+  nfa_random random = null;
+  nfa_text words = null;
+  nfa_traffic traffic = null;
+  int positions = 0;
+  int slices = 0;
+  int groups = 0;
+  longint cycle = 0;
+  string step = "power-up";
+  bit checks = 1'b0;
+  bit core_up = 1'b0;
+  int rise_edges = 0;
+  int stall_run = 0;
+  bit last_valid = 1'b0;
+  bit last_ready = 1'b0;
+  bit [63:0] last_data = '0;
+  int last_resets = 0;
+  longint accesses = 0;
+  realtime fall_time = 0.0;
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(HCLK_PHASE);
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  function automatic void fail(string message);
+    board.now = $realtime;
+    board.cycle = cycle;
+    board.fail(message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%s", message);
+  endfunction
+
+  // Watchdog on time and on progress
+  initial begin
+    longint seen;
+    realtime quiet_since;
+    #1;
+    seen = 0;
+    quiet_since = $realtime;
+    forever begin
+      #100;
+      if (board.beats_taken + board.events_taken + accesses != seen) begin
+        seen = board.beats_taken + board.events_taken + accesses;
+        quiet_since = $realtime;
+      end
+      if ($realtime - quiet_since > 20000.0) begin
+        fail($sformatf("watchdog: nothing moved for 20 us in step '%s'", step));
+        $finish;
+      end
+      if ($realtime > limit_ns) begin
+        fail($sformatf("watchdog: run passed %.0f ns in step '%s'", limit_ns, step));
+        $finish;
+      end
+    end
+  end
+
+  // Core reset, seen at once on the gated outputs
+  always @(negedge rst_n) begin
+    fall_time = $realtime;
+    core_up = 1'b0;
+    board.core_fall(ahb.edges);
+    #0.005;
+    if (checks && (s_tready !== 1'b0 || m_tvalid !== 1'b0))
+      fail($sformatf("s_axis_tready %b m_axis_tvalid %b just after rst_n fell", s_tready, m_tvalid));
+  end
+
+  always @(posedge hclk)
+    board.hclk_edge(ahb.edges + 1);
+
+  // Ingress and egress at every core edge
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    board.cycle = cycle;
+    board.now = $realtime;
+    if (!rst_n)
+      rise_edges = 0;
+    else if (rise_edges < 1000)
+      rise_edges++;
+    if (rst_n && rise_edges == 2 && !core_up) begin
+      core_up = 1'b1;
+      board.core_rise(ahb.edges);
+    end
+
+    if (checks) begin
+      if (!rst_n && $realtime != fall_time && (s_tready || m_tvalid))
+        fail($sformatf("s_axis_tready %b m_axis_tvalid %b while rst_n is low", s_tready, m_tvalid));
+      if (rst_n && rise_edges <= 2 && s_tready)
+        fail($sformatf("s_axis_tready high at core edge %0d after rst_n rose", rise_edges));
+
+      // Count back-pressure for the rate figure
+      if (board.rate_beats_left > 0 && s_tvalid && !s_tready) begin
+        stall_run++;
+        if (stall_run >= 2)
+          board.rate_full = 1'b1;
+      end else begin
+        stall_run = 0;
+      end
+
+      if (rst_n && rise_edges > 2 && s_tvalid && s_tready)
+        board.take_beat(s_tdata, s_tkeep, s_tlast, s_tuser);
+
+      // Check the egress handshake
+      if (rst_n && last_valid && !last_ready && last_resets == board.core_resets) begin
+        if (!m_tvalid)
+          fail($sformatf("m_axis_tvalid fell before the event was taken (%s)", event_text(last_data)));
+        else if (m_tdata != last_data)
+          fail($sformatf("m_axis_tdata changed from %016h to %016h while waiting", last_data, m_tdata));
+      end
+      last_valid = rst_n && m_tvalid;
+      last_ready = m_tready;
+      last_data = m_tdata;
+      last_resets = board.core_resets;
+
+      if (rst_n && m_tvalid && m_tready)
+        board.take_event(m_tdata);
+    end
+  end
+
+  // Register access helpers
+  function automatic access_t make_access(bit [31:0] address, bit write, bit [31:0] data, bit [2:0] size = 3'b010);
+    access_t item;
+    item = '{default: '0};
+    item.address = address;
+    item.write = write;
+    item.size = size;
+    item.trans = 2'b10;
+    item.prot = 4'(random.next());
+    item.wdata = data;
+    return item;
+  endfunction
+
+  // Run a pipelined batch; the model's view of idle holds for all of it
+  access_t pending_batch [$];
+
+  task automatic perform_batch();
+    state_t idle;
+    longint beats_before;
+    int resets_before;
+    target_t target;
+    int slice;
+    int index;
+    idle = board.idle_state();
+    beats_before = board.beats_taken;
+    resets_before = board.core_resets;
+    foreach (pending_batch[i])
+      if (pending_batch[i].write && model.decode(pending_batch[i].address, slice, index) == TARGET_CONTROL)
+        board.control_in_flight = 1'b1;
+    ahb.batch = pending_batch;
+    ahb.start = 1'b1;
+    wait (ahb.start == 1'b0);
+    pending_batch = ahb.batch;
+    board.now = $realtime;
+    foreach (pending_batch[i])
+      board.judge(pending_batch[i], idle, beats_before, resets_before);
+    board.control_in_flight = 1'b0;
+    accesses += pending_batch.size();
+  endtask
+
+  task automatic perform(inout access_t item);
+    pending_batch.delete();
+    pending_batch.push_back(item);
+    perform_batch();
+    item = pending_batch[0];
+  endtask
+
+  task automatic write_register(bit [31:0] address, bit [31:0] data);
+    access_t item;
+    item = make_access(address, 1'b1, data);
+    perform(item);
+  endtask
+
+  task automatic read_register(bit [31:0] address, output bit [31:0] data, output bit response);
+    access_t item;
+    item = make_access(address, 1'b0, '0);
+    perform(item);
+    data = item.rdata;
+    response = item.response;
+  endtask
+
+  task automatic expect_access(bit [31:0] address, bit write, bit [31:0] data, bit [2:0] size, bit error);
+    access_t item;
+    item = make_access(address, write, data, size);
+    perform(item);
+    if (!item.aborted && item.response != error)
+      fail($sformatf("%s 0x%08h size %0d ended with %s, the case wants %s", write ? "write" : "read", address, size,
+                     item.response ? "ERROR" : "OKAY", error ? "ERROR" : "OKAY"));
+  endtask
+
+  function automatic bit [31:0] table_address(int slice, int offset);
+    return 32'(ADDRESS_TABLES) + 32'h1000 * 32'(slice) + 32'(offset);
+  endfunction
+
+  // Wait for the fabric side to see the core out of reset
+  task automatic wait_bridge();
+    bit [31:0] value;
+    bit response;
+    int tries;
+    wait (hresetn === 1'b1);
+    @(posedge hclk);
+    tries = 0;
+    do begin
+      read_register(32'(ADDRESS_BRIDGE), value, response);
+      tries++;
+      if (tries > 200) begin
+        fail("BRIDGE stayed 0");
+        return;
+      end
+    end while (response || !value[0]);
+  endtask
+
+  task automatic set_enable(bit on);
+    write_register(32'(ADDRESS_CONTROL), {31'b0, on});
+  endtask
+
+  // Wait until every segment is taken, every event is out and the engine reads idle
+  task automatic wait_idle(int timeout = 20000, bit source_too = 1'b1);
+    bit [31:0] value;
+    bit response;
+    longint start;
+    start = cycle;
+    while ((source_too && !source.idle()) || model.segment_open || model.pending() > 0) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("not drained after %0d cycles: %0d events pending, source %s", timeout, model.pending(),
+                       source.idle() ? "idle" : "busy"));
+        return;
+      end
+    end
+    do begin
+      read_register(32'(ADDRESS_STATUS), value, response);
+      if (cycle - start > timeout) begin
+        fail($sformatf("STATUS.IDLE still 0 after %0d cycles", timeout));
+        return;
+      end
+    end while (response || !value[1] || !board.idle_confirmed);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_sent(int timeout = 50000);
+    longint start;
+    start = cycle;
+    while (!source.idle()) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("source still has beats after %0d cycles", timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Load a pattern set, touching every slice so that every vector is cleared
+  task automatic load(nfa_pattern_set set, int every_word_slice = -1);
+    if (set.error != "")
+      fail({"bench: ", set.error});
+    if (model.enable != STATE_FALSE)
+      set_enable(1'b0);
+    wait_idle(20000, 1'b0);
+    for (int s = 0; s < slices; s++) begin
+      pending_batch.delete();
+      set.writes(model, s, s == every_word_slice, pending_batch);
+      if (pending_batch.size() == 0) begin
+        bit [31:0] word;
+        word = '0;
+        for (int i = 0; i < 4; i++)
+          word[8 * i +: 6] = model.matcher[s].class_map[252 + i];
+        pending_batch.push_back(make_access(table_address(s, OFFSET_CLASS + 4 * 63), 1'b1, word));
+      end
+      foreach (pending_batch[i])
+        pending_batch[i].prot = 4'(random.next());
+      note($sformatf("  slice %0d: %0d table writes", s, pending_batch.size()));
+      perform_batch();
+    end
+  endtask
+
+  function automatic void send(int flow, bit start, string text);
+    nfa_segment segment;
+    segment = new(flow, start, text);
+    source.queue.push_back(segment);
+  endfunction
+
+  // Queue segments of random flows and lengths; returns the beats queued
+  function automatic int queue_traffic(int total, int flow_count, int min_length, int max_length, string needles [$],
+                                       int needle_percent, int escape_percent, int start_percent, bit even);
+    int beats;
+    beats = traffic.make(total, flow_count, min_length, max_length, needles, needle_percent, escape_percent,
+                         start_percent, even);
+    while (traffic.segments.size() > 0)
+      source.queue.push_back(traffic.segments.pop_front());
+    return beats;
+  endfunction
+
+  // Step off any clock edge, so that a reset edge never shares a time step with a clock edge
+  task automatic clear_of_edges();
+    longint now_ps;
+    longint clk_half_ps;
+    longint hclk_half_ps;
+    longint phase_ps;
+    clk_half_ps = longint'(period_ns * 500.0);
+    hclk_half_ps = longint'(HCLK_PERIOD * 500.0);
+    phase_ps = longint'(HCLK_PHASE * 1000.0);
+    forever begin
+      real now_ns;
+      now_ns = $realtime;
+      now_ps = longint'(now_ns * 1000.0);
+      if (now_ps % clk_half_ps >= 4 && now_ps % clk_half_ps <= clk_half_ps - 4
+          && (now_ps - phase_ps) % hclk_half_ps >= 4 && (now_ps - phase_ps) % hclk_half_ps <= hclk_half_ps - 4)
+        return;
+      #0.003;
+    end
+  endtask
+
+  // Apply the resets for at least the given edges of both clocks
+  task automatic reset_pulse(bit core, bit fabric, int edges = RESET_EDGES, real stagger = 0.0);
+    clear_of_edges();
+    if (core)
+      rst_n = 1'b0;
+    if (fabric)
+      hresetn = 1'b0;
+    fork
+      repeat (edges) @(posedge clk);
+      repeat (edges) @(posedge hclk);
+    join
+    #0.05;
+    clear_of_edges();
+    if (stagger >= 0.0) begin
+      if (core)
+        rst_n = 1'b1;
+      #(stagger);
+      clear_of_edges();
+      if (fabric)
+        hresetn = 1'b1;
+    end else begin
+      if (fabric)
+        hresetn = 1'b1;
+      #(-stagger);
+      clear_of_edges();
+      if (core)
+        rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic power_up(int edges);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    fork
+      repeat (edges) @(posedge clk);
+      repeat (edges) @(posedge hclk);
+    join
+    #0.07;
+    rst_n = 1'b1;
+    #0.41;
+    hresetn = 1'b1;
+    checks = 1'b1;
+    ahb.checking = 1'b1;
+  endtask
+
+  // Run one access before the model exists
+  task automatic raw_access(inout access_t item);
+    ahb.batch.delete();
+    ahb.batch.push_back(item);
+    ahb.start = 1'b1;
+    wait (ahb.start == 1'b0);
+    item = ahb.batch[0];
+    accesses++;
+  endtask
+
+  // Read the constant registers and build the model
+  task automatic discover();
+    access_t item;
+    bit [31:0] value;
+    bit response;
+
+    // Read ID in the first cycle that takes transfers
+    wait (hresetn === 1'b1);
+    @(posedge hclk);
+    item = make_access(32'(ADDRESS_ID), 1'b0, '0);
+    raw_access(item);
+    if (item.aborted || item.response || item.rdata != ID_VALUE)
+      fail($sformatf("ID read in the second hclk cycle after hresetn rose: %s, 0x%08h",
+                     item.aborted ? "cut" : item.response ? "ERROR" : "OKAY", item.rdata));
+
+    // Read PARAMS once the core is out of reset
+    do begin
+      item = make_access(32'(ADDRESS_PARAMS), 1'b0, '0);
+      raw_access(item);
+    end while ((item.aborted || item.response) && accesses < 100);
+    if (item.aborted || item.response) begin
+      fail("PARAMS read failed");
+      $finish;
+    end
+    board.params_value = item.rdata;
+    positions = int'(item.rdata[15:0]);
+    slices = int'(item.rdata[23:16]);
+    groups = positions / 256;
+    if (slices != SLICES || positions < 256 || positions > MAX_POSITIONS || positions % 256 != 0) begin
+      fail($sformatf("PARAMS reads 0x%08h, the bench takes 4 slices of 256 to %0d positions", item.rdata, MAX_POSITIONS));
+      $finish;
+    end
+    note($sformatf("PARAMS 0x%08h: %0d slices of %0d positions, %0d groups", item.rdata, slices, positions, groups));
+    model = new(positions, slices);
+    board.model = model;
+    board.positions = positions;
+    wait_bridge();
+    read_register(32'(ADDRESS_ID), value, response);
+  endtask
+
+  // Check the counters against the ports
+  task automatic check_counters();
+    bit [31:0] value;
+    bit response;
+    read_register(32'(ADDRESS_SEGMENTS), value, response);
+    read_register(32'(ADDRESS_EVENTS), value, response);
+  endtask
+
+  // Wait until the engine has stopped taking beats that the source offers
+  task automatic wait_stopped(int quiet = 400, int timeout = 40000);
+    longint start;
+    longint seen;
+    longint since;
+    start = cycle;
+    seen = board.beats_taken;
+    since = cycle;
+    while (cycle - since < quiet) begin
+      @(posedge clk);
+      if (board.beats_taken != seen) begin
+        seen = board.beats_taken;
+        since = cycle;
+      end
+      if (source.idle()) begin
+        fail("source ran dry before the engine stopped taking beats");
+        return;
+      end
+      if (cycle - start > timeout) begin
+        fail("engine kept taking beats with m_axis_tready low");
+        return;
+      end
+    end
+  endtask
+
+  function automatic string repeat_text(string unit, int count);
+    string text;
+    text = "";
+    for (int i = 0; i < count; i++)
+      text = {text, unit};
+    return text;
+  endfunction
+
+  // Patterns of the workload, spread over every slice and group
+  function automatic nfa_pattern_set workload_patterns();
+    nfa_pattern_set set;
+    set = new(positions);
+    void'(set.add(0, 5, "/etc/passwd"));
+    void'(set.add(0, 256 + 40, "cat /etc"));
+    void'(set.add(0, 768 - 3, "passwd"));
+    void'(set.add(0, positions - 6, "wdata"));
+    void'(set.add(1, 0, "select"));
+    void'(set.add(1, 512 + 250, "delete"));
+    void'(set.add(1, 768 + 17, "token=[0-9]+"));
+    void'(set.add(1, positions - 6, "cookie"));
+    void'(set.add(2, 30, "alert("));
+    void'(set.add(2, 256 * (groups / 2) - 4, "onerror="));
+    void'(set.add(2, 256 * (groups - 1) + 100, "eval("));
+    void'(set.add(3, 64, "gzip"));
+    void'(set.add(3, 512 + 33, "cookie"));
+    void'(set.add(3, 256 * (groups - 2) + 254, "zip"));
+    void'(set.add(3, positions - 3, "kiz"));
+    set.compile();
+    return set;
+  endfunction
+
+  function automatic void workload_needles(ref string needles [$]);
+    needles = '{"/etc/passwd", "cat /etc", "select", "DELETE", "token=42", "alert(", "onerror=", "eval(",
+                "gzip", "Cookie", "wdata"};
+  endfunction
+
+  // A small set for runs that test other things, so that its load is short
+  function automatic nfa_pattern_set compact_patterns();
+    nfa_pattern_set set;
+    set = new(positions);
+    void'(set.add(0, positions - 5, "eval("));
+    void'(set.add(1, 254, "select"));
+    void'(set.add(2, 30, "alert("));
+    void'(set.add(3, 256 * (groups - 2) + 9, "gzip"));
+    set.compile();
+    return set;
+  endfunction
+
+  function automatic void compact_needles(ref string needles [$]);
+    needles = '{"eval(", "select", "alert(", "GZIP", "gzip"};
+  endfunction
+
+  // Sustained traffic, the figures and the activity for power
+  task automatic test_workload();
+    nfa_pattern_set set;
+    string needles [$];
+    string probes [4];
+    int rate_beats;
+    longint phase_start;
+    longint phase_bytes;
+    realtime traffic_start;
+    real rate;
+    limit_ns = 400000.0;
+
+    step = "workload: load";
+    note("workload: loading the tables of every slice");
+    set = workload_patterns();
+    workload_needles(needles);
+    load(set);
+    set_enable(1'b1);
+
+    // Probe the latency from one beat on a new flow into an idle engine
+    step = "workload: latency";
+    note("workload: latency probes");
+    probes = '{"go eval(", "a select", "x passwd", "use gzip"};
+    board.latency_active = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      wait_idle();
+      wait_cycles(200);
+      send(60 + i, 1'b1, probes[i]);
+      wait_idle();
+    end
+    board.latency_active = 1'b0;
+    $display("FIGURE match_latency_cycles %0d", board.latency_max);
+
+    // Time a new flow's 1,024-byte segment into an idle engine
+    step = "workload: segment time";
+    note("workload: segment probe");
+    wait_idle();
+    wait_cycles(200);
+    board.segment_probe_flow = 59;
+    board.segment_probe_start = -1;
+    board.segment_probe_cycles = -1;
+    send(59, 1'b1, {words.filler(1019, needles, 1), "eval("});
+    wait_idle();
+    if (board.segment_probe_cycles < 0)
+      fail("segment probe: no event for the last byte");
+    $display("FIGURE segment_cycles %0d", board.segment_probe_cycles);
+    board.segment_probe_flow = -1;
+
+    // Saturate ingress with unescaped text, then go on with mixed traffic
+    step = "workload: sustained";
+    note("workload: sustained traffic on 48 flows");
+    traffic_start = $realtime;
+    phase_start = cycle;
+    phase_bytes = board.bytes_taken;
+    sink.mode = SINK_ALWAYS;
+    source.gap_percent = 0;
+    board.rate_full = 1'b0;
+    board.rate_first_cycle = -1;
+    board.rate_last_cycle = -1;
+    board.rate_bytes = 0;
+    rate_beats = queue_traffic(20000, 48, 576, 1500, needles, 2, 0, 3, 1'b1);
+    rate_beats += queue_traffic(2100, 1, 2100, 2100, needles, 2, 0, 0, 1'b1);
+    rate_beats += queue_traffic(12000, 48, 576, 1500, needles, 2, 0, 3, 1'b1);
+    board.rate_beats_left = rate_beats;
+    void'(queue_traffic(5000, 48, 576, 1500, needles, 2, 0, 3, 1'b1));
+    while (board.rate_beats_left > 0)
+      @(posedge clk);
+
+    step = "workload: mixed";
+    note("workload: mixed traffic with escapes and back-pressure");
+    sink.mode = SINK_RANDOM;
+    sink.percent = 85;
+    source.gap_percent = 5;
+    void'(queue_traffic(9000, 64, 0, 1500, needles, 3, 2, 5, 1'b0));
+    wait_idle(60000);
+    if (board.rate_last_cycle <= board.rate_first_cycle) begin
+      fail("rate window: the buffer never filled");
+      rate = 0.0;
+    end else begin
+      rate = real'(board.rate_bytes) / real'(board.rate_last_cycle - board.rate_first_cycle);
+    end
+    $display("FIGURE bytes_per_cycle %.3f", rate);
+    note($sformatf("workload: %0d bytes in %0d cycles with the buffer full", board.rate_bytes, board.rate_last_cycle - board.rate_first_cycle));
+    note($sformatf("workload: whole run average %.3f bytes a cycle (%0d bytes in %0d cycles)",
+                   real'(board.bytes_taken - phase_bytes) / real'(board.last_event_cycle - phase_start),
+                   board.bytes_taken - phase_bytes, board.last_event_cycle - phase_start));
+    note($sformatf("workload: traffic from %.1f ns to %.1f ns", traffic_start, $realtime));
+    sink.mode = SINK_ALWAYS;
+    source.gap_percent = 0;
+  endtask
+
+  // Patterns for the table tests
+  function automatic nfa_pattern_set table_patterns();
+    nfa_pattern_set set;
+    set = new(positions);
+    void'(set.add(0, 0, "unicorn"));
+    void'(set.add(0, 255, "[0-9]+x"));
+    void'(set.add(0, positions - 4, "tail"));
+    void'(set.add(1, 300, "pony"));
+    void'(set.add(2, 20, "w"));
+    void'(set.add(2, 100, "q"));
+    void'(set.add(3, 1000, "zebra"));
+    set.compile();
+    return set;
+  endfunction
+
+  // Registers, tables and every row of the access outcomes
+  task automatic test_tables();
+    nfa_pattern_set set;
+    access_t item;
+    bit [31:0] value;
+    bit response;
+    int words_per_table;
+    int class_q;
+    bit [31:0] unmapped [9];
+    bit [15:0] read_only [6];
+    bit [15:0] burst_reads [4];
+    limit_ns = 300000.0;
+    words_per_table = positions / 32;
+
+    step = "tables: registers";
+    note("tables: register reads");
+    expect_access(32'(ADDRESS_ID), 1'b0, '0, 3'b010, 1'b0);
+    expect_access(32'(ADDRESS_PARAMS), 1'b0, '0, 3'b010, 1'b0);
+    expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+    expect_access(32'(ADDRESS_STATUS), 1'b0, '0, 3'b010, 1'b0);
+    expect_access(32'(ADDRESS_SEGMENTS), 1'b0, '0, 3'b010, 1'b0);
+    expect_access(32'(ADDRESS_EVENTS), 1'b0, '0, 3'b010, 1'b0);
+    expect_access(32'(ADDRESS_BRIDGE), 1'b0, '0, 3'b010, 1'b0);
+    expect_access(32'hABCD0004, 1'b0, '0, 3'b010, 1'b0);
+    expect_access(32'h8000001C, 1'b0, '0, 3'b010, 1'b0);
+    write_register(32'h12340008, 32'hFFFFFFFF);
+    expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+    write_register(32'(ADDRESS_CONTROL), 32'h0);
+
+    // Try unmapped addresses
+    step = "tables: unmapped";
+    note("tables: unmapped addresses");
+    unmapped = '{32'h0018, 32'h0020, 32'h0100, 32'h3FFC, 32'h8000, 32'hFFFC, 32'h4424, 32'h4FFC, 32'h7800};
+    foreach (unmapped[i]) begin
+      expect_access(unmapped[i], 1'b0, '0, 3'b010, 1'b1);
+      expect_access(unmapped[i], 1'b1, 32'hFFFFFFFF, 3'b010, 1'b1);
+    end
+    expect_access(table_address(0, OFFSET_START + 4 * words_per_table), 1'b1, 32'h1, 3'b010, 1'b1);
+    expect_access(table_address(1, OFFSET_SELF + 4 * 63), 1'b1, 32'h1, 3'b010, 1'b1);
+    expect_access(table_address(2, OFFSET_ACCEPT + 4 * words_per_table), 1'b1, 32'h1, 3'b010, 1'b1);
+    expect_access(table_address(3, OFFSET_COMMIT), 1'b1, {21'b0, 3'(groups), 8'd1}, 3'b010, groups < 8);
+    expect_access(table_address(3, OFFSET_COMMIT), 1'b1, {21'b0, 3'd7, 8'd0}, 3'b010, groups < 8);
+
+    // Try every size and alignment
+    step = "tables: sizes";
+    note("tables: sizes and alignment");
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      expect_access(32'(ADDRESS_ID), 1'b0, '0, 3'(size), 1'b1);
+      expect_access(32'(ADDRESS_CONTROL), 1'b1, 32'h1, 3'(size), 1'b1);
+      expect_access(table_address(0, OFFSET_START), 1'b1, 32'h1, 3'(size), 1'b1);
+    end
+    for (int low = 1; low < 4; low++) begin
+      expect_access(32'(ADDRESS_BRIDGE) + 32'(low), 1'b0, '0, 3'b010, 1'b1);
+      expect_access(32'(ADDRESS_CONTROL) + 32'(low), 1'b1, 32'h1, 3'b010, 1'b1);
+      expect_access(table_address(1, OFFSET_CLASS + low), 1'b1, 32'h1, 3'b010, 1'b1);
+    end
+    expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+
+    // Write read-only registers, read tables
+    step = "tables: read-only";
+    note("tables: writes to read-only registers, reads of tables");
+    read_only = '{ADDRESS_ID, ADDRESS_PARAMS, ADDRESS_STATUS, ADDRESS_SEGMENTS, ADDRESS_EVENTS, ADDRESS_BRIDGE};
+    foreach (read_only[i]) begin
+      expect_access(32'(read_only[i]), 1'b1, 32'hFFFFFFFF, 3'b010, 1'b1);
+      expect_access(32'(read_only[i]), 1'b0, '0, 3'b010, 1'b0);
+    end
+    for (int s = 0; s < slices; s++) begin
+      expect_access(table_address(s, OFFSET_CLASS + 4 * s), 1'b0, '0, 3'b010, 1'b1);
+      expect_access(table_address(s, OFFSET_START + 4 * s), 1'b0, '0, 3'b010, 1'b1);
+      expect_access(table_address(s, OFFSET_SELF), 1'b0, '0, 3'b010, 1'b1);
+      expect_access(table_address(s, OFFSET_ACCEPT + 4 * (words_per_table - 1)), 1'b0, '0, 3'b010, 1'b1);
+      expect_access(table_address(s, OFFSET_STAGE + 4 * 7), 1'b0, '0, 3'b010, 1'b1);
+      expect_access(table_address(s, OFFSET_COMMIT), 1'b0, '0, 3'b010, 1'b1);
+    end
+
+    // Send idle, busy, unselected and held transfers
+    step = "tables: idle transfers";
+    note("tables: IDLE, BUSY, unselected and held transfers");
+    pending_batch.delete();
+    item = make_access(32'(ADDRESS_CONTROL), 1'b1, 32'h1);
+    item.trans = 2'b00;
+    pending_batch.push_back(item);
+    item.trans = 2'b01;
+    pending_batch.push_back(item);
+    item.trans = 2'b10;
+    item.deselect = 1'b1;
+    pending_batch.push_back(item);
+    item = make_access(32'(ADDRESS_ID), 1'b0, '0);
+    pending_batch.push_back(item);
+    item.trans = 2'b00;
+    pending_batch.push_back(item);
+    perform_batch();
+    expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+    fork
+      begin
+        #0.05;
+        ahb.foreign_wait = 1'b1;
+        repeat (5) @(posedge hclk);
+        #0.05;
+        ahb.foreign_wait = 1'b0;
+      end
+      begin
+        #0.1;
+        expect_access(32'(ADDRESS_STATUS), 1'b0, '0, 3'b010, 1'b0);
+      end
+    join
+
+    // Send bursts
+    step = "tables: bursts";
+    note("tables: bursts");
+    pending_batch.delete();
+    burst_reads = '{ADDRESS_ID, ADDRESS_PARAMS, ADDRESS_CONTROL, ADDRESS_STATUS};
+    foreach (burst_reads[i]) begin
+      item = make_access(32'(burst_reads[i]), 1'b0, '0);
+      item.trans = i == 0 ? 2'b10 : 2'b11;
+      item.burst = 3'b011;
+      pending_batch.push_back(item);
+    end
+    for (int i = 0; i < 4; i++) begin
+      item = make_access(table_address(1, OFFSET_START + 4 * i), 1'b1, 32'h0);
+      item.trans = i == 0 ? 2'b10 : 2'b11;
+      item.burst = 3'b001;
+      pending_batch.push_back(item);
+    end
+    item = make_access(table_address(1, OFFSET_START + 2), 1'b1, 32'h0);
+    item.trans = 2'b11;
+    item.burst = 3'b001;
+    pending_batch.push_back(item);
+    item = make_access(32'(ADDRESS_EVENTS), 1'b0, '0);
+    pending_batch.push_back(item);
+    perform_batch();
+
+    // Load every word of slice 0 and what the others need, after a long idle time
+    step = "tables: full load";
+    note("tables: full load after a long idle time");
+    wait_cycles(1500);
+    set = table_patterns();
+    load(set, 0);
+    set_enable(1'b1);
+    send(1, 1'b1, "a unicorn, 123x and 9x, a pony, a zebra, w q and the tail");
+    send(2, 1'b1, "UNICORN 77X PONY ZEBRA W Q TAIL");
+    wait_idle();
+
+    // Refuse writes while enabled
+    step = "tables: refused while enabled";
+    note("tables: table writes refused while ENABLE is 1");
+    send(3, 1'b1, "a uni");
+    wait_idle();
+    expect_access(table_address(0, OFFSET_START), 1'b1, 32'h0, 3'b010, 1'b1);
+    expect_access(table_address(0, OFFSET_CLASS + 4 * 28), 1'b1, 32'h0, 3'b010, 1'b1);
+    expect_access(table_address(0, OFFSET_STAGE), 1'b1, 32'h0, 3'b010, 1'b1);
+    expect_access(table_address(0, OFFSET_COMMIT), 1'b1, 32'h0, 3'b010, 1'b1);
+    expect_access(table_address(3, OFFSET_ACCEPT), 1'b1, 32'hFFFFFFFF, 3'b010, 1'b1);
+    send(3, 1'b0, "corn");
+    wait_idle();
+
+    // Refuse writes during a segment
+    step = "tables: refused while busy";
+    note("tables: table writes refused while IDLE is 0");
+    source.hold = 1'b1;
+    send(4, 1'b1, "this segment waits mid-way while the engine is disabled, unicorn");
+    while (!model.segment_open)
+      @(posedge clk);
+    set_enable(1'b0);
+    read_register(32'(ADDRESS_STATUS), value, response);
+    if (!response && value[1])
+      fail("STATUS.IDLE is 1 with a segment half received");
+    expect_access(table_address(2, OFFSET_START), 1'b1, 32'h0, 3'b010, 1'b1);
+    source.hold = 1'b0;
+    wait_idle();
+
+    // Refuse writes while an event waits
+    sink.mode = SINK_LOW;
+    set_enable(1'b1);
+    send(5, 1'b1, "zebra");
+    wait_sent();
+    set_enable(1'b0);
+    wait_cycles(300);
+    expect_access(table_address(3, OFFSET_SELF), 1'b1, 32'h0, 3'b010, 1'b1);
+    read_register(32'(ADDRESS_STATUS), value, response);
+    if (!response && value[1])
+      fail("STATUS.IDLE is 1 with an event waiting on m_axis");
+    sink.mode = SINK_ALWAYS;
+    wait_idle();
+
+    // Access while the core is in reset
+    step = "tables: core in reset";
+    note("tables: accesses while the core is in reset");
+    fork
+      reset_pulse(1'b1, 1'b0, 60);
+      begin
+        repeat (6) @(posedge hclk);
+        expect_access(32'(ADDRESS_ID), 1'b0, '0, 3'b010, 1'b0);
+        expect_access(32'(ADDRESS_BRIDGE), 1'b0, '0, 3'b010, 1'b0);
+        expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b1);
+        expect_access(32'(ADDRESS_PARAMS), 1'b0, '0, 3'b010, 1'b1);
+        expect_access(32'(ADDRESS_CONTROL), 1'b1, 32'h1, 3'b010, 1'b1);
+        expect_access(table_address(1, OFFSET_START), 1'b1, 32'h1, 3'b010, 1'b1);
+        expect_access(32'(ADDRESS_ID), 1'b1, 32'h1, 3'b010, 1'b1);
+      end
+    join
+    wait_bridge();
+    expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+    expect_access(32'(ADDRESS_STATUS), 1'b0, '0, 3'b010, 1'b0);
+
+    // Scan cleared tables, keep the reach table
+    step = "tables: after reset";
+    note("tables: cleared tables, kept reach table");
+    set_enable(1'b1);
+    send(6, 1'b0, "unicorn pony zebra tail w q");
+    wait_idle();
+    set = table_patterns();
+    load(set);
+    set_enable(1'b1);
+    send(6, 1'b0, "unicorn pony zebra tail w q");
+    wait_idle();
+
+    // Commit after the reset with one stage word
+    step = "tables: stage after reset";
+    note("tables: staged word cleared by the core reset");
+    set_enable(1'b0);
+    wait_idle();
+    class_q = set.class_map[2]["q"];
+    pending_batch.delete();
+    for (int k = 0; k < 8; k++)
+      pending_batch.push_back(make_access(table_address(2, OFFSET_STAGE + 4 * k), 1'b1, 32'hFFFFFFFF));
+    pending_batch.push_back(make_access(table_address(2, OFFSET_COMMIT), 1'b1, {21'b0, 3'd0, 2'b0, 6'(class_q)}));
+    perform_batch();
+    reset_pulse(1'b1, 1'b0, 30);
+    wait_bridge();
+    pending_batch.delete();
+    pending_batch.push_back(make_access(table_address(2, OFFSET_STAGE + 4 * 3), 1'b1, 32'h00000010));
+    pending_batch.push_back(make_access(table_address(2, OFFSET_COMMIT), 1'b1, {21'b0, 3'd0, 2'b0, 6'(class_q)}));
+    pending_batch.push_back(make_access(table_address(2, OFFSET_COMMIT), 1'b1, {21'b0, 3'd0, 2'b0, 6'(class_q)}));
+    perform_batch();
+    load(set);
+    set_enable(1'b1);
+    send(7, 1'b1, "qqq www q w");
+    wait_idle();
+  endtask
+
+  // Back-pressure on both streams and dense hits
+  task automatic test_streams();
+    nfa_pattern_set set;
+    string needles [$];
+    bit [31:0] value;
+    bit response;
+    limit_ns = 300000.0;
+
+    step = "streams: load";
+    note("streams: dense patterns in every slice");
+    set = new(positions);
+    void'(set.add(0, 0, "x"));
+    void'(set.add(0, 10, "aa"));
+    void'(set.add(0, 20, "q+"));
+    void'(set.add(0, 255, "ab"));
+    void'(set.add(1, 700, "x"));
+    void'(set.add(1, 256 * groups - 1, "k"));
+    void'(set.add(2, 1100, "x"));
+    void'(set.add(2, 40, "kk"));
+    void'(set.add(3, positions - 1, "x"));
+    void'(set.add(3, 511, "[a-k]+z"));
+    set.compile();
+    load(set);
+    set_enable(1'b1);
+    needles = '{"xxxx", "aaaa", "qqqqq", "abab", "kkk", "abcz"};
+
+    // Send dense hits to one slice
+    step = "streams: one slice";
+    note("streams: dense hits in one slice, m_axis_tready toggling");
+    sink.mode = SINK_TOGGLE;
+    for (int i = 0; i < 16; i++)
+      send(i % 6, i < 6, repeat_text(i % 2 ? "qq" : "aa", random.range(1, 40)));
+    wait_idle();
+
+    // Send dense hits to four slices
+    step = "streams: four slices";
+    note("streams: dense hits in four slices, m_axis_tready random");
+    sink.mode = SINK_RANDOM;
+    sink.percent = 50;
+    for (int i = 0; i < 10; i++)
+      send(8 + i % 5, 1'b0, repeat_text("x", random.range(1, 60)));
+    wait_idle();
+
+    // Hold ready low until ingress stops
+    step = "streams: ready held low";
+    note("streams: m_axis_tready low until ingress stops");
+    sink.mode = SINK_LOW;
+    for (int i = 0; i < 24; i++)
+      send(16 + i % 7, 1'b0, repeat_text("xk", 30));
+    wait_stopped();
+    note($sformatf("  ingress stopped with %0d events waiting and %0d beats taken", model.pending(), board.beats_taken));
+    read_register(32'(ADDRESS_STATUS), value, response);
+    if (!response && value[1])
+      fail("STATUS.IDLE is 1 while ingress is stopped");
+    read_register(32'(ADDRESS_EVENTS), value, response);
+    sink.mode = SINK_ALWAYS;
+    wait_idle(60000);
+
+    // Add ingress gaps and a periodic ready
+    step = "streams: gaps";
+    note("streams: ingress gaps, periodic m_axis_tready");
+    source.gap_percent = 30;
+    sink.mode = SINK_PERIODIC;
+    sink.high_cycles = 3;
+    sink.low_cycles = 5;
+    void'(queue_traffic(2500, 12, 1, 300, needles, 20, 0, 5, 1'b0));
+    wait_idle(60000);
+
+    // Send event bursts from four slices
+    step = "streams: bursts";
+    note("streams: event bursts from four slices");
+    source.gap_percent = 0;
+    sink.mode = SINK_TOGGLE;
+    for (int i = 0; i < 8; i++) begin
+      send(30 + i % 3, 1'b0, repeat_text("x", 8 * random.range(1, 8)));
+      send(33, 1'b0, words.filler(random.range(20, 200), needles, 5));
+    end
+    wait_idle(60000);
+
+    // Randomize both sides
+    step = "streams: random";
+    note("streams: random gaps and random ready");
+    source.gap_percent = 50;
+    sink.mode = SINK_RANDOM;
+    sink.percent = 70;
+    void'(queue_traffic(2500, 20, 0, 200, needles, 15, 3, 5, 1'b0));
+    wait_idle(60000);
+    source.gap_percent = 0;
+    sink.mode = SINK_ALWAYS;
+  endtask
+
+  // Patterns for decoding and scan order
+  function automatic nfa_pattern_set decode_patterns();
+    nfa_pattern_set set;
+    set = new(positions);
+    void'(set.add(0, 0, "ab"));
+    void'(set.add(0, 300, "100%"));
+    void'(set.add(0, 600, "0%4"));
+    void'(set.add(0, 254, "abc"));
+    void'(set.add(1, 3, "b"));
+    void'(set.add(1, 900, "xa"));
+    void'(set.add(1, 1200, "j"));
+    void'(set.add(2, 40, "az"));
+    void'(set.add(2, 700, "%4z"));
+    void'(set.add(2, 767, "a+b"));
+    void'(set.add(3, 1000, "ba"));
+    void'(set.add(3, 5, "q"));
+    set.compile();
+    return set;
+  endfunction
+
+  // Decoding, offsets, escapes across segments and restarts
+  task automatic test_decode();
+    nfa_pattern_set set;
+    string text;
+    string none [$];
+    limit_ns = 250000.0;
+
+    step = "decode: load";
+    note("decode: loading");
+    set = decode_patterns();
+    load(set);
+    set_enable(1'b1);
+
+    // Report payload offsets of escaped text
+    step = "decode: offsets";
+    note("decode: escaped text and payload offsets");
+    send(1, 1'b1, "%61b");
+    send(2, 1'b1, "%4z");
+    send(3, 1'b1, "x%%41b");
+    send(4, 1'b1, "%41%42 %4a %4A %6a%5A AB");
+    wait_idle();
+
+    // Split escapes across segments
+    step = "decode: split escapes";
+    note("decode: escapes split across segments");
+    send(5, 1'b1, "zz%");
+    send(6, 1'b1, "q");
+    send(5, 1'b0, "6");
+    send(7, 1'b1, "%4");
+    send(5, 1'b0, "1b");
+    send(7, 1'b0, "z");
+    send(8, 1'b1, "%");
+    send(8, 1'b0, "%");
+    send(8, 1'b0, "41");
+    send(8, 1'b0, "b");
+    wait_idle();
+
+    // Restart flows that hold an escape
+    step = "decode: restart after escape";
+    note("decode: restart after a trailing percent sign");
+    send(9, 1'b1, "100%");
+    send(9, 1'b1, "yy");
+    send(10, 1'b1, "10%4");
+    send(11, 1'b1, "q");
+    send(10, 1'b1, "ab");
+    send(12, 1'b1, "100%");
+    send(12, 1'b1, "");
+    send(12, 1'b0, "ab");
+    wait_idle();
+
+    // Start with a segment that decodes to nothing
+    step = "decode: empty start";
+    note("decode: start segment with no decoded byte");
+    send(13, 1'b1, "za");
+    send(13, 1'b1, "%");
+    send(13, 1'b0, "62");
+    send(14, 1'b1, "za");
+    send(14, 1'b1, "%");
+    send(15, 1'b1, "ab");
+    send(14, 1'b0, "62");
+    send(15, 1'b0, "ab");
+    send(14, 1'b0, "ab");
+    wait_idle();
+
+    // Send one-byte segments under stalls
+    step = "decode: short segments";
+    note("decode: one-byte segments under stalls");
+    sink.mode = SINK_TOGGLE;
+    send(16, 1'b1, "a");
+    send(17, 1'b1, "%61");
+    send(16, 1'b0, "b");
+    send(17, 1'b0, "%62");
+    for (int i = 0; i < 40; i++)
+      send(18 + i % 2, 1'b0, repeat_text("a", random.range(1, 7)));
+    for (int i = 0; i < 30; i++)
+      send(20, 1'b0, random.chance(50) ? "ab" : "a");
+    wait_idle();
+    sink.mode = SINK_ALWAYS;
+
+    // Check scan order within a pair
+    step = "decode: scan order";
+    note("decode: scan order within a pair");
+    send(21, 1'b1, "?xab");
+    send(21, 1'b0, "xabxa");
+    send(22, 1'b1, "axab%62");
+    wait_idle();
+
+    // Alternate short segments of two flows
+    step = "decode: A, B, A";
+    note("decode: short segments from flows in turn");
+    for (int i = 0; i < 60; i++) begin
+      string pieces [6];
+      pieces = '{"a", "b", "ab", "10", "0%", "4"};
+      send(23 + i % 2, 1'b0, pieces[random.below(6)]);
+    end
+    for (int i = 0; i < 40; i++)
+      send(25 + (i % 3 == 1), 1'b0, i % 3 == 2 ? "b" : "a");
+    wait_idle();
+
+    // Send empty segments
+    step = "decode: empty segments";
+    note("decode: empty segments");
+    send(27, 1'b0, "");
+    send(27, 1'b1, "");
+    send(27, 1'b0, "a");
+    send(28, 1'b1, "");
+    send(27, 1'b0, "");
+    send(27, 1'b0, "b");
+    send(29, 1'b0, "");
+    wait_idle();
+
+    // Send segments beyond 256 beats
+    step = "decode: long segment";
+    note("decode: segment of 263 beats");
+    text = {words.filler(2047, none, 0), "%61", "b", words.filler(47, none, 0)};
+    send(30, 1'b1, text);
+    text = {words.filler(2046, none, 0), "ab", "%6", "2", words.filler(97, none, 0)};
+    send(31, 1'b1, text);
+    wait_idle(20000);
+
+    // Fill the segment list
+    step = "decode: segment list";
+    note("decode: many tiny segments");
+    sink.mode = SINK_RANDOM;
+    sink.percent = 60;
+    for (int i = 0; i < 80; i++)
+      send(32 + i % 9, random.chance(10), traffic.escape(repeat_text(i % 2 ? "ab" : "ba", random.range(0, 2)), 20));
+    wait_idle();
+    sink.mode = SINK_ALWAYS;
+  endtask
+
+  // All flows interleaved, vectors kept across many other flows
+  task automatic test_flows();
+    nfa_pattern_set set;
+    string needles [$];
+    limit_ns = 250000.0;
+
+    step = "flows: load";
+    note("flows: loading");
+    set = compact_patterns();
+    compact_needles(needles);
+    load(set);
+    set_enable(1'b1);
+
+    // Hold part of a match in every flow
+    step = "flows: held matches";
+    note("flows: every flow holds part of a match");
+    for (int flow = 0; flow < FLOWS; flow++)
+      send(flow, 1'b1, flow % 2 ? "xx sel" : "ev");
+    for (int flow = FLOWS - 1; flow >= 0; flow--)
+      send(flow, 1'b0, flow % 2 ? "ect" : "al(");
+    wait_idle();
+
+    // Interleave all flows at random
+    step = "flows: interleaved";
+    note("flows: random interleaving of 64 flows");
+    sink.mode = SINK_RANDOM;
+    sink.percent = 80;
+    void'(queue_traffic(5000, 64, 0, 64, needles, 20, 2, 4, 1'b0));
+    void'(queue_traffic(4200, 64, 2000, 2600, needles, 3, 1, 50, 1'b0));
+    void'(queue_traffic(3000, 8, 1, 400, needles, 10, 3, 2, 1'b0));
+    wait_idle(80000);
+    sink.mode = SINK_ALWAYS;
+  endtask
+
+  // Table reloads between segments of live flows
+  task automatic test_reload();
+    nfa_pattern_set first;
+    nfa_pattern_set second;
+    nfa_pattern_set third;
+    limit_ns = 250000.0;
+
+    step = "reload: first tables";
+    note("reload: first tables");
+    first = new(positions);
+    void'(first.add(0, 0, "ab"));
+    void'(first.add(0, 10, "ab"));
+    void'(first.add(1, 500, "ab"));
+    void'(first.add(2, 900, "mn"));
+    void'(first.add(3, 1500, "mn"));
+    first.compile();
+    second = new(positions);
+    void'(second.add(0, 0, "dc"));
+    void'(second.add(0, 10, "xy"));
+    void'(second.add(1, 500, "yc"));
+    void'(second.add(2, 900, "nn"));
+    void'(second.add(3, 1500, "mc"));
+    second.compile();
+    third = new(positions);
+    void'(third.add(0, 0, "ab"));
+    void'(third.add(0, 10, "ab"));
+    void'(third.add(1, 500, "ab"));
+    void'(third.add(2, 900, "mm"));
+    void'(third.add(3, 1500, "mn"));
+    third.compile();
+    load(first);
+    set_enable(1'b1);
+
+    // Reload under flow 3's live vector
+    step = "reload: live vector";
+    note("reload: flow 3 ends in a, dc loaded, flow 3 goes on with c");
+    send(3, 1'b1, "xxa");
+    send(4, 1'b1, "zzm");
+    wait_idle();
+    load(second);
+    set_enable(1'b1);
+    send(3, 1'b0, "c");
+    send(4, 1'b0, "n");
+    wait_idle();
+
+    // Scan another flow before flow 3 goes on
+    step = "reload: other flow first";
+    note("reload: flow 8 comes before flow 3 goes on");
+    load(first);
+    set_enable(1'b1);
+    send(3, 1'b1, "xxa");
+    wait_idle();
+    load(second);
+    set_enable(1'b1);
+    send(8, 1'b1, "qq");
+    send(3, 1'b0, "c");
+    send(3, 1'b0, "dc");
+    wait_idle();
+
+    // Reload over a saved vector
+    step = "reload: saved vector";
+    note("reload: saved vector of flow 5");
+    load(first);
+    set_enable(1'b1);
+    send(5, 1'b1, "a");
+    send(6, 1'b1, "m");
+    send(7, 1'b1, "qq");
+    wait_idle();
+    load(second);
+    set_enable(1'b1);
+    send(5, 1'b0, "y");
+    send(6, 1'b0, "n");
+    send(5, 1'b0, "xy");
+    wait_idle();
+
+    // Carry offsets and escapes over a reload
+    step = "reload: offsets";
+    note("reload: offsets and escapes carry over");
+    load(first);
+    set_enable(1'b1);
+    send(9, 1'b1, "zzzz%6");
+    send(10, 1'b1, "zz%");
+    send(11, 1'b1, "mm");
+    wait_idle();
+    load(third);
+    set_enable(1'b1);
+    send(9, 1'b0, "1b");
+    send(10, 1'b0, "61%62");
+    send(11, 1'b0, "m");
+    wait_idle();
+
+    // Refuse a write, keep the vectors
+    step = "reload: refused write";
+    note("reload: refused write keeps the vectors");
+    send(12, 1'b1, "a");
+    wait_idle();
+    expect_access(table_address(0, OFFSET_START), 1'b1, 32'h0, 3'b010, 1'b1);
+    expect_access(table_address(1, OFFSET_COMMIT), 1'b1, 32'h0, 3'b010, 1'b1);
+    send(12, 1'b0, "b");
+    wait_idle();
+
+    // Reload between bursts of traffic
+    step = "reload: under traffic";
+    note("reload: reloads between bursts of traffic");
+    for (int round = 0; round < 4; round++) begin
+      string needles [$];
+      needles = '{"ab", "mn", "dc", "xy", "yc", "nn", "mc", "mm"};
+      void'(queue_traffic(1500, 16, 1, 80, needles, 30, 3, 5, 1'b0));
+      wait_sent();
+      load(round % 2 ? first : second);
+      set_enable(1'b1);
+    end
+    wait_idle();
+  endtask
+
+  // Events sent while m_axis_tready is low, idle periods, then more traffic
+  task automatic test_idle_events();
+    nfa_pattern_set set;
+    string needles [$];
+    bit [31:0] value;
+    bit response;
+    limit_ns = 250000.0;
+
+    step = "idle events: load";
+    note("idle events: loading");
+    set = compact_patterns();
+    compact_needles(needles);
+    load(set);
+    set_enable(1'b1);
+
+    for (int round = 0; round < 3; round++) begin
+      step = $sformatf("idle events: round %0d", round);
+      note($sformatf("idle events: round %0d, events held while the slices go idle", round));
+      sink.mode = SINK_LOW;
+      send(round, 1'b1, "eval( select alert( gzip");
+      send(round + 8, 1'b1, "gzip alert( select eval(");
+      wait_sent();
+      wait_cycles(400 + 200 * round);
+      read_register(32'(ADDRESS_STATUS), value, response);
+      if (!response && value[1])
+        fail("STATUS.IDLE is 1 with events held");
+      if (round % 2) begin
+        sink.mode = SINK_TOGGLE;
+        wait_cycles(7);
+      end
+      sink.mode = SINK_ALWAYS;
+      wait_idle();
+      wait_cycles(300);
+    end
+
+    // Resume traffic
+    step = "idle events: resume";
+    note("idle events: traffic resumes");
+    sink.mode = SINK_RANDOM;
+    sink.percent = 90;
+    void'(queue_traffic(2500, 16, 8, 300, needles, 40, 0, 5, 1'b0));
+    wait_idle(60000);
+    sink.mode = SINK_LOW;
+    send(40, 1'b1, "eval( eval( select select alert( alert( gzip gzip gzip");
+    wait_sent();
+    wait_cycles(600);
+    sink.mode = SINK_ALWAYS;
+    void'(queue_traffic(2000, 16, 8, 300, needles, 40, 0, 5, 1'b0));
+    wait_idle(60000);
+  endtask
+
+  // Read registers one after another until told to stop
+  bit polling = 1'b0;
+
+  task automatic poll_registers();
+    bit [15:0] address [5];
+    address = '{ADDRESS_STATUS, ADDRESS_SEGMENTS, ADDRESS_EVENTS, ADDRESS_BRIDGE, ADDRESS_CONTROL};
+    while (polling) begin
+      access_t item;
+      if (!hresetn) begin
+        @(posedge hresetn);
+        @(posedge hclk);
+        continue;
+      end
+      item = make_access(32'(address[random.below(5)]), 1'b0, '0);
+      perform(item);
+    end
+  endtask
+
+  // Recover from a core reset: first access at once, then reload and enable
+  task automatic recover_core(nfa_pattern_set set, bit first_cycle_access);
+    if (first_cycle_access) begin
+      wait (core_up);
+      @(posedge hclk);
+      write_register(32'(ADDRESS_CONTROL), 32'h0);
+    end
+    wait_bridge();
+    expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+    expect_access(32'(ADDRESS_SEGMENTS), 1'b0, '0, 3'b010, 1'b0);
+    expect_access(32'(ADDRESS_EVENTS), 1'b0, '0, 3'b010, 1'b0);
+    expect_access(32'(ADDRESS_STATUS), 1'b0, '0, 3'b010, 1'b0);
+    if (set != null) begin
+      load(set);
+      set_enable(1'b1);
+    end
+  endtask
+
+  // Core reset alone, in traffic and from idle
+  task automatic test_core_reset();
+    nfa_pattern_set set;
+    string needles [$];
+    limit_ns = 300000.0;
+
+    step = "core reset: load";
+    note("core reset: loading");
+    set = compact_patterns();
+    compact_needles(needles);
+    load(set);
+    set_enable(1'b1);
+
+    // Reset in mid-traffic with register reads running
+    for (int round = 0; round < 3; round++) begin
+      step = $sformatf("core reset: traffic %0d", round);
+      note($sformatf("core reset: rst_n in mid-traffic, round %0d", round));
+      sink.mode = SINK_RANDOM;
+      sink.percent = 60;
+      void'(queue_traffic(2500, 16, 8, 600, needles, 20, 2, 5, 1'b0));
+      wait_cycles(random.range(300, 900));
+      polling = 1'b1;
+      fork
+        poll_registers();
+        begin
+          wait_cycles(random.range(5, 40));
+          #(random.below(600) / 1000.0);
+          reset_pulse(1'b1, 1'b0, 24 + 8 * round);
+          polling = 1'b0;
+        end
+      join
+      note($sformatf("  reset at cycle %0d, %0d segments dropped so far", cycle, source.dropped));
+      recover_core(set, 1'b1);
+      wait_idle(60000);
+    end
+
+    // Check cleared tables and flows
+    step = "core reset: cleared state";
+    note("core reset: tables and flows cleared, reach table kept");
+    sink.mode = SINK_ALWAYS;
+    send(50, 1'b1, "sel");
+    send(51, 1'b1, "xx%");
+    send(52, 1'b1, "e");
+    wait_idle();
+    reset_pulse(1'b1, 1'b0, 30);
+    recover_core(null, 1'b0);
+    set_enable(1'b1);
+    send(50, 1'b0, "ect eval( gzip select");
+    wait_idle();
+    set_enable(1'b0);
+    load(set);
+    set_enable(1'b1);
+    send(50, 1'b0, "ect gzip");
+    send(51, 1'b0, "61lert(");
+    send(52, 1'b0, "val(");
+    wait_idle();
+
+    // Reset from idle with the slices' clocks gated
+    step = "core reset: from idle";
+    note("core reset: from a long idle time");
+    wait_cycles(2000);
+    reset_pulse(1'b1, 1'b0, 24);
+    recover_core(set, 1'b1);
+    void'(queue_traffic(1500, 8, 8, 300, needles, 30, 0, 5, 1'b0));
+    wait_idle(40000);
+
+    // Reset while events wait on m_axis
+    step = "core reset: events waiting";
+    note("core reset: events waiting on m_axis");
+    sink.mode = SINK_LOW;
+    void'(queue_traffic(9000, 8, 8, 300, needles, 60, 0, 5, 1'b0));
+    wait_stopped();
+    note($sformatf("  %0d events waiting at the reset", model.pending()));
+    reset_pulse(1'b1, 1'b0, 24);
+    sink.mode = SINK_ALWAYS;
+    wait_cycles(50);
+    recover_core(set, 1'b1);
+    void'(queue_traffic(2000, 8, 8, 300, needles, 60, 0, 5, 1'b0));
+    wait_idle(60000);
+  endtask
+
+  // Fabric reset alone and both resets, in traffic and in accesses
+  task automatic test_fabric_reset();
+    nfa_pattern_set set;
+    string needles [$];
+    longint events_before;
+    limit_ns = 300000.0;
+
+    step = "fabric reset: load";
+    note("fabric reset: loading");
+    set = compact_patterns();
+    compact_needles(needles);
+    load(set);
+    set_enable(1'b1);
+
+    // Reset the fabric side in mid-traffic
+    for (int round = 0; round < 4; round++) begin
+      step = $sformatf("fabric reset: round %0d", round);
+      note($sformatf("fabric reset: hresetn in mid-traffic, round %0d", round));
+      sink.mode = SINK_RANDOM;
+      sink.percent = 70;
+      void'(queue_traffic(1500, 16, 8, 600, needles, 20, 2, 5, 1'b0));
+      wait_cycles(random.range(100, 400));
+      events_before = board.events_taken;
+      polling = 1'b1;
+      fork
+        begin
+          if (round % 3 == 2) begin
+            while (polling) begin
+              write_register(32'(ADDRESS_CONTROL), 32'h1);
+              if (!hresetn)
+                wait (hresetn === 1'b1);
+            end
+          end else begin
+            poll_registers();
+          end
+        end
+        begin
+          repeat (random.range(3, 30)) @(posedge hclk);
+          #(random.below(1200) / 1000.0);
+          reset_pulse(1'b0, 1'b1, 20 + 4 * round);
+          polling = 1'b0;
+        end
+      join
+
+      // Access in the first cycle that takes transfers
+      if (!hresetn)
+        @(posedge hresetn);
+      @(posedge hclk);
+      expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+      expect_access(32'(ADDRESS_SEGMENTS), 1'b0, '0, 3'b010, 1'b0);
+      if (model.enable != STATE_TRUE)
+        set_enable(1'b1);
+      wait_idle(60000);
+      if (board.events_taken == events_before)
+        fail("no event was taken across the fabric reset");
+    end
+
+    // Cut a CONTROL write by hresetn
+    step = "fabric reset: control write";
+    note("fabric reset: CONTROL write cut by hresetn");
+    for (int round = 0; round < 6; round++) begin
+      fork
+        write_register(32'(ADDRESS_CONTROL), 32'(round % 2));
+        begin
+          repeat (1 + round) @(posedge hclk);
+          #0.3;
+          reset_pulse(1'b0, 1'b1, 16);
+        end
+      join
+      @(posedge hclk);
+      expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+    end
+    set_enable(1'b1);
+
+    // Apply both resets, released in either order
+    for (int round = 0; round < 2; round++) begin
+      step = $sformatf("fabric reset: both, round %0d", round);
+      note($sformatf("fabric reset: both resets in mid-traffic, round %0d", round));
+      sink.mode = SINK_RANDOM;
+      sink.percent = 70;
+      void'(queue_traffic(1500, 16, 8, 600, needles, 20, 2, 5, 1'b0));
+      wait_cycles(random.range(100, 400));
+      polling = 1'b1;
+      fork
+        poll_registers();
+        begin
+          repeat (random.range(3, 30)) @(posedge hclk);
+          #(random.below(1200) / 1000.0);
+          reset_pulse(1'b1, 1'b1, 20, round % 2 ? 9.5 : -13.1);
+          polling = 1'b0;
+        end
+      join
+      if (!hresetn)
+        @(posedge hresetn);
+      @(posedge hclk);
+      expect_access(32'(ADDRESS_BRIDGE), 1'b0, '0, 3'b010, 1'b0);
+      recover_core(set, 1'b0);
+      wait_idle(60000);
+    end
+  endtask
+
+  // Resets at their minimum length from the power-up state
+  task automatic test_reset_minimum();
+    nfa_pattern_set set;
+    string needles [$];
+    limit_ns = 250000.0;
+
+    step = "minimum reset: load";
+    note("minimum reset: loading after a minimum power-up reset");
+    set = compact_patterns();
+    compact_needles(needles);
+    load(set);
+    set_enable(1'b1);
+    sink.mode = SINK_RANDOM;
+    sink.percent = 80;
+
+    for (int round = 0; round < 4; round++) begin
+      step = $sformatf("minimum reset: round %0d", round);
+      void'(queue_traffic(1500, 16, 8, 600, needles, 20, 2, 5, 1'b0));
+      wait_cycles(random.range(200, 700));
+      polling = 1'b1;
+      fork
+        poll_registers();
+        begin
+          #(random.below(900) / 1000.0);
+          case (round)
+            0: begin
+              note("minimum reset: rst_n alone");
+              reset_pulse(1'b1, 1'b0, RESET_EDGES);
+            end
+            1: begin
+              note("minimum reset: hresetn alone");
+              reset_pulse(1'b0, 1'b1, RESET_EDGES);
+            end
+            2: begin
+              note("minimum reset: both together");
+              reset_pulse(1'b1, 1'b1, RESET_EDGES, 0.0);
+            end
+            default: begin
+              note("minimum reset: both, hresetn released first");
+              reset_pulse(1'b1, 1'b1, RESET_EDGES, -2.2);
+            end
+          endcase
+          polling = 1'b0;
+        end
+      join
+      if (round == 1) begin
+        @(posedge hclk);
+        expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+      end else begin
+        recover_core(set, 1'b1);
+      end
+      wait_idle(60000);
+    end
+  endtask
+
+  // A reset started in each cycle of one core-side access
+  task automatic test_reset_sweep();
+    nfa_pattern_set set;
+    access_t item;
+    int length;
+    string kinds [3];
+    limit_ns = 350000.0;
+    kinds = '{"rst_n", "hresetn", "both"};
+
+    step = "reset sweep: load";
+    set = new(positions);
+    void'(set.add(0, 0, "ab"));
+    set.compile();
+    load(set);
+
+    // Measure one unbroken access
+    item = make_access(32'(ADDRESS_STATUS), 1'b0, '0);
+    perform(item);
+    length = int'(item.done_edge - item.address_edge);
+    note($sformatf("reset sweep: a STATUS read takes %0d hclk cycles", length));
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int kind_of_access = 0; kind_of_access < 3; kind_of_access++) begin
+        step = $sformatf("reset sweep: %s, access %0d", kinds[kind], kind_of_access);
+        note($sformatf("reset sweep: %s over a %s", kinds[kind],
+                       kind_of_access == 0 ? "STATUS read" : kind_of_access == 1 ? "CONTROL write" : "REACH_COMMIT write"));
+        for (int offset = 0; offset < length + 4; offset++) begin
+          if (kind_of_access == 0)
+            item = make_access(32'(offset % 2 ? ADDRESS_STATUS : ADDRESS_SEGMENTS), 1'b0, '0);
+          else if (kind_of_access == 1)
+            item = make_access(32'(ADDRESS_CONTROL), 1'b1, 32'h1);
+          else
+            item = make_access(table_address(offset % slices, OFFSET_COMMIT), 1'b1, {21'b0, 3'd0, 2'b0, 6'd63});
+          @(posedge hclk);
+          fork
+            perform(item);
+            begin
+              #(HCLK_PERIOD * offset + 0.17 * (offset % 7));
+              reset_pulse(kind != 1, kind != 0, RESET_EDGES, kind == 2 ? ((offset % 3) - 1) * 1.9 : 0.0);
+            end
+          join
+          if (kind != 1) begin
+            wait_bridge();
+            expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+          end else begin
+            @(posedge hclk);
+            expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+            if (model.enable != STATE_FALSE)
+              set_enable(1'b0);
+          end
+          wait_idle();
+        end
+      end
+    end
+
+    // Run traffic after the sweep
+    step = "reset sweep: traffic";
+    note("reset sweep: traffic after the sweep");
+    load(set);
+    set_enable(1'b1);
+    send(1, 1'b1, "xxab abab");
+    wait_idle();
+  endtask
+
+  // Random patterns, traffic, reloads and control
+  function automatic nfa_pattern_set random_patterns(ref string needles [$]);
+    nfa_pattern_set set;
+    string alphabet;
+    alphabet = "abcde%01";
+    set = new(positions);
+    needles.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      int count;
+      count = random.range(2, 8);
+      for (int i = 0; i < count; i++) begin
+        string pattern;
+        string needle;
+        int length;
+        int position;
+        length = random.range(1, 6);
+        pattern = "";
+        needle = "";
+        for (int k = 0; k < length; k++) begin
+          string symbol;
+          symbol = string'(alphabet[random.below(alphabet.len())]);
+          pattern = {pattern, symbol};
+          needle = {needle, symbol};
+          if (random.chance(15)) begin
+            pattern = {pattern, "+"};
+            needle = {needle, symbol};
+          end
+        end
+        position = random.chance(30) ? 256 * random.range(1, groups - 1) - random.range(0, length - 1)
+                                     : random.below(positions - length);
+        void'(set.add(s, position, pattern));
+        needles.push_back(needle);
+      end
+    end
+    set.compile();
+    return set;
+  endfunction
+
+  task automatic test_random();
+    nfa_pattern_set set;
+    string needles [$];
+    limit_ns = 300000.0;
+
+    for (int round = 0; round < 3; round++) begin
+      step = $sformatf("random: round %0d", round);
+      note($sformatf("random: round %0d", round));
+      set = random_patterns(needles);
+      load(set);
+      set_enable(1'b1);
+      sink.mode = random.below(5);
+      sink.percent = random.range(30, 95);
+      sink.high_cycles = random.range(1, 6);
+      sink.low_cycles = random.range(1, 6);
+      source.gap_percent = random.below(40);
+      void'(queue_traffic(random.range(1500, 3000), random.range(2, 64), 0, random.range(4, 700), needles,
+                          random.range(5, 40), random.below(8), random.below(10), 1'b0));
+
+      // Disable in mid-segment, then enable again
+      if (round % 2) begin
+        while (!model.segment_open)
+      @(posedge clk);
+        set_enable(1'b0);
+        wait_cycles(random.range(50, 500));
+        set_enable(1'b1);
+      end
+      if (sink.mode == SINK_LOW) begin
+        wait_cycles(random.range(200, 2000));
+        sink.mode = SINK_RANDOM;
+      end
+      wait_sent(80000);
+      check_counters();
+      wait_idle(80000);
+    end
+    source.gap_percent = 0;
+    sink.mode = SINK_ALWAYS;
+  endtask
+
+  // Run the chosen test
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed);
+    words = new(random);
+    traffic = new(random, words);
+    note($sformatf("test %s, seed %0d, clk %.3f ns, hclk %.3f ns", test, seed, period_ns, HCLK_PERIOD));
+    power_up(test == "reset_minimum" ? RESET_EDGES : 24);
+    step = "discover";
+    discover();
+    case (test)
+      "workload": test_workload();
+      "tables": test_tables();
+      "streams": test_streams();
+      "decode": test_decode();
+      "flows": test_flows();
+      "reload": test_reload();
+      "idle_events": test_idle_events();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "reset_minimum": test_reset_minimum();
+      "reset_sweep": test_reset_sweep();
+      "random": test_random();
+      default: fail($sformatf("no test named %s", test));
+    endcase
+
+    // Drain and close
+    step = "final drain";
+    sink.mode = SINK_ALWAYS;
+    source.hold = 1'b0;
+    wait_idle(40000);
+    check_counters();
+    board.collect_model_problems();
+    note($sformatf("%0d beats, %0d payload bytes, %0d decoded bytes, %0d events, %0d cycles",
+                   board.beats_taken, board.bytes_taken, model.decoded_bytes, board.events_taken, cycle));
+    if (board.errors + ahb.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", board.errors + ahb.errors);
+    $finish;
+  end
+
+endmodule
