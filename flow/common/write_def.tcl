@@ -1,0 +1,4 @@
+# Stage DEF from its database
+
+read_db $::env(ODB_FILE)
+write_def $::env(DEF_FILE)

@@ -1,0 +1,30 @@
+# Engine power grid
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The M7 straps run over the whole die and are the top's supply pins. Their vias to M6 take a 78 nm cut pitch, because the default cut spacing of 34 nm breaks the 45 nm V6 spacing rule.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Slices
+# A slice's supply pins are its M6 straps, which the M7 straps cross.
+define_pdn_grid -name slices -macro -cells nfa_slice -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAMs
+# The SRAMs' supply pins are M4 bars across the macro, which the core grid's M5 straps cross.
+define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_64x28} -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_connect -grid srams -layers {M4 M5}

@@ -1,0 +1,90 @@
+# Engine top level sign-off
+
+include = "signoff/nfa_engine.limits.toml"
+design = "design.json"
+
+[vars]
+slice = "build/nfa_slice/abstract"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nfa_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nfa_engine.shift.sdc"]
+
+# Ports without a budget in the functional mode
+# Clocks, resets and scan outputs only need their driver and load here. Scan inputs carry no functional data, so their token budget of 50 ps only keeps every endpoint constrained.
+[[timing.port]]
+name = ["clk", "hclk", "rst_n", "hresetn", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.05]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Macros
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "nfa_slice"
+lef = "$slice/nfa_slice.lef"
+gds = "build/nfa_slice/final.gds"
+lib = { slow = "$slice/nfa_slice_slow.lib", typical = "$slice/nfa_slice_typ.lib", fast = "$slice/nfa_slice_fast.lib" }
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset port, which clears the core and port reset synchronizers at once and is released on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+reason = "the fabric reset port, which clears the fabric reset synchronizer at once and is released on hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage", "u_fabric_reset.second_stage"]
+reason = "each domain learns of the other's reset through a two-stage synchronizer of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_core_regs.acknowledge"]
+reason = "the request and acknowledge levels of the AHB-Lite crossing, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata"]
+reason = "held while the request is high, and captured through a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.response_ok", "u_core_regs.response_rdata"]
+reason = "held while the acknowledge is high, and taken by the slave only once it sees the synchronized acknowledge"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[files]
+synth = "build/nfa_engine/synth/synth.v"
+def = "build/nfa_engine/final.def"
+gds = "build/nfa_engine/final.gds"
