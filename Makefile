@@ -23,7 +23,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD ?= build/$(LEVEL)
 LEVEL_CONFIG := flow/$(LEVEL)/config.mk
 SDC := constraints/$(LEVEL).func.sdc
-DESIGN_JSON := designs/$(LEVEL).json
+DESIGN_JSON := $(firstword $(wildcard designs/$(LEVEL).json) design.json)
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SYNTH_VT ?= RVT LVT
 
@@ -169,3 +169,41 @@ picture: $(BUILD)/place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Continuous integration
+# The README's test command. Function and layout run side by side, and the top's layout waits for the slice's.
+CI_DIR := build/ci
+CI_LEVELS := nfa_slice nfa_engine
+CI_CONFIG_nfa_slice := signoff/nfa_slice.toml
+CI_CONFIG_nfa_engine := signoff/nfa_engine.toml
+
+.PHONY: ci ci-function ci-layout $(foreach level,$(CI_LEVELS),ci-bench-$(level) ci-layout-$(level))
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout
+	@echo "ci: every step passed"
+
+ci-function: $(foreach level,$(CI_LEVELS),ci-bench-$(level))
+ci-layout: $(foreach level,$(CI_LEVELS),ci-layout-$(level))
+
+# Lock, design and bench of a level
+define ci_bench
+ci-bench-$(1):
+	@echo "== bench of $(1)"
+	signoff run $(CI_CONFIG_$(1)) --only lock,design,bench --out $(CI_DIR)/$(1)_bench
+endef
+
+# Layout of a level through placement, its own checks and the early sign-off run
+define ci_layout
+ci-layout-$(1):
+	@echo "== layout of $(1)"
+	$(MAKE) --no-print-directory LEVEL=$(1) all
+	$(if $(filter nfa_slice,$(1)),$(MAKE) --no-print-directory LEVEL=$(1) check-fails)
+	python3 flow/common/check_slack.py build/$(1)/reports/place_timing.txt $(1) signoff/pending
+	if python3 flow/common/check_slack.py tests/cases/place_timing_negative.txt $(1) /dev/null; then \
+	  echo "ci: the slack check passed a negative slack"; exit 1; fi
+	signoff run $(CI_CONFIG_$(1)) --early build/$(1)/place.def --out $(CI_DIR)/$(1)_early
+endef
+
+$(foreach level,$(CI_LEVELS),$(eval $(call ci_bench,$(level))))
+$(foreach level,$(CI_LEVELS),$(eval $(call ci_layout,$(level))))
+ci-layout-nfa_engine: ci-layout-nfa_slice

@@ -248,7 +248,7 @@ proc source_of {net} {
     }
     set inst [$driver getInst]
     if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
-      return [list inst $inst]
+      return [list inst $inst [[$driver getMTerm] getName]]
     }
     set net [[$inst findITerm A] getNet]
   }
@@ -273,6 +273,7 @@ proc clock_of {inst} {
 set chains {}
 set scan_misses {}
 set stitched 0
+set block_chains 0
 foreach bterm [$block getBTerms] {
   if {![string match {scan_out\[*\]} [$bterm getName]]} {
     continue
@@ -281,10 +282,23 @@ foreach bterm [$block getBTerms] {
   set clocks {}
   set length 0
   set last {}
+  set through {}
   while {1} {
-    lassign [source_of $net] kind object
+    lassign [source_of $net] kind object pin
     if {$kind eq "port" && [string match {scan_in\[*\]} [$object getName]]} {
       break
+    }
+
+    # Pass through a hardened block's chain, which its own level checks
+    if {$kind eq "inst" && [[$object getMaster] isBlock] && [regexp {^scan_out\[([0-9]+)\]$} $pin -> index]} {
+      lappend through "[$object getName]/$pin"
+      set net [[$object findITerm "scan_in\[$index\]"] getNet]
+      if {$net eq "NULL"} {
+        lappend scan_misses "[$bterm getName] ends at the open scan_in\[$index\] of [$object getName]"
+        set length -1
+        break
+      }
+      continue
     }
     if {$kind ne "inst" || ![regexp {^SDF} [[$object getMaster] getName]]} {
       set stop [expr {$kind eq "inst" ? "[$object getName] ([[$object getMaster] getName])" : $kind}]
@@ -304,8 +318,15 @@ foreach bterm [$block getBTerms] {
       break
     }
   }
+  if {$length == 0 && [llength $through] > 0} {
+    incr block_chains
+    continue
+  }
   if {$length <= 0} {
     continue
+  }
+  if {[llength $through] > 0} {
+    lappend scan_misses "[$bterm getName] mixes the block chain $through with $length flops of this level"
   }
   set clocks [lsort -unique $clocks]
   if {[llength $clocks] != 1} {
@@ -347,7 +368,7 @@ if {$stitched != $scan_flops} {
   lappend scan_misses "$stitched of $scan_flops scan flops on chains"
 }
 report scan_chains [expr {[llength $scan_misses] == 0}] \
-  [expr {[llength $scan_misses] ? [join $scan_misses "; "] : "chains [join $chain_text {, }], $stitched flops, one clock each"}]
+  [expr {[llength $scan_misses] ? [join $scan_misses "; "] : "chains [join $chain_text {, }], $stitched flops, one clock each, $block_chains through blocks"}]
 
 # Scan enable reaches every scan flop and clock gate
 set enable_misses 0
