@@ -1,0 +1,343 @@
+Engine plan
+===========
+
+Wildebeest-NFA is the content-scanning engine of a network security
+processor. It scans payload segments for about 1,400 patterns at two decoded
+bytes a cycle, as a bit-parallel NFA in ASAP7. Four identical slices each hold
+a quarter of the pattern positions. A spine between them holds the segment
+buffer, the decoder (normalizer), the flow table, the AHB-Lite slave and the
+merge unit. The base revision closes at 1.44 GHz, and a timing ECO on the
+routed databases takes it to 1.5 GHz. What is seen at the ports and registers
+is specified in the engine interface document, and this plan describes how it
+is built.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - slice
+     - ``nfa_slice``
+     - ``u_slice0`` (NW), ``u_slice1`` (NE), ``u_slice2`` (SW), ``u_slice3`` (SE)
+     - 71,000
+     - 21 ``fakeram7_64x256``
+   * - top
+     - ``nfa_engine``
+     -
+     - 30,000
+     - 3 ``fakeram_256x64``, 2 ``fakeram7_64x28``
+
+The slice is hardened once and placed four times. The sizing parameter
+``POSITIONS`` (positions a slice, 1,024 to 1,792 in steps of 256) is set in
+``rtl/nfa_pkg.sv``, and each macro set of a slice has ``POSITIONS``/256
+macros. The chosen value and the cell counts that decided it are in the
+sizing section below.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Domain
+   * - ``clk``
+     - 0.694 ns (0.666 ns in the ECO revision)
+     - 10 ns
+     - everything but the AHB-Lite front end
+   * - ``hclk``
+     - 1.25 ns
+     - 10 ns
+     - the AHB-Lite slave and its side of the crossing
+
+The two clocks are asynchronous. Setup uncertainty is 20 ps and hold
+uncertainty 8 ps in both modes (``func`` and ``shift``), with 5% derates on
+cells and nets and 10% on the SRAMs, whose views are typical only.
+
+``rst_n`` and ``hresetn`` each pass through a synchronizer in their own domain
+that asserts at once and releases on its own clock. All other registers use
+synchronous resets, because ASAP7 scan flops have no reset pin. The
+synchronized core reset also forces ``s_axis_tready`` and ``m_axis_tvalid``
+low in the same cycle. Each domain learns of the other's reset through a bit
+synchronizer. The slices get their reset from a spine register.
+
+Full scan is inserted after the floorplan. Each slice has 8 chains, and the
+top has 3 chains on ``clk`` and 1 on ``hclk``, so the engine has 36. No chain
+mixes clocks, and none ends on a synchronizer's first stage. Clock gates are
+``ICGx2`` cells behind a wrapper, with their ``SE`` pin on ``scan_en``.
+
+Data flow
+---------
+
+Ingress beats are written into the segment buffer, two ``256x64`` banks
+interleaved by beat address that form a 512-beat circular buffer. A 16-entry
+segment list in flops holds each segment's flow ID, start flag, beat count
+and last ``tkeep``. The reader has priority when both sides need one bank, and
+ingress then sees ``tready`` low for that cycle. A beat bypasses the banks
+when the buffer is empty.
+
+The normalizer takes up to eight bytes a cycle from a window, decodes ``%XY``
+escapes, folds ``A`` to ``Z`` to lower case after decoding, and emits zero to
+two bytes a cycle. Each byte is classified (percent, hex digit and its value,
+folded value) as it enters the window, so the one-cycle recurrence on the
+window pointer only selects among prepared candidates. The flow table (two
+``64x28``, one 56-bit record a flow) holds the 45-bit payload offset and the
+partial escape (phase and held digit). A valid bit per flow in flops is
+cleared by reset, so a flow that has not been seen starts from a zero record.
+
+The normalizer sends byte pairs as an ordered stream, broadcast to the four
+slices through one register stage. A pair holds a count (0 to 2), two bytes,
+the flow ID, the payload offset of the first byte, the distance of the second
+byte from the first (1 to 3 payload bytes, since either byte may have been
+escaped), and two marks: ``first`` on the first pair of every segment, and
+``start`` where the flow begins afresh. A segment that yields no decoded
+byte still sends one pair of count 0 with its marks, so every segment switches
+the slices to its flow. Each slice returns credits as pairs commit.
+
+A flow switch costs no pair cycle. The next segment's flow ID is known when
+its first beat is buffered, so the spine announces it to the normalizer and
+the slices while the current segment is still scanning. The normalizer reads
+the next flow's record, and each slice reads the next flow's vector into a
+restore register. On the first pair the vector takes the restore register
+through the restore mux, and the old vector is written afterwards from the
+save register. A next flow equal to the one still waiting in the save
+register is taken from it directly.
+
+In a slice the class map (256 entries of 6 bits, in flops) is looked up for
+both bytes. The two classes address the reach-mask sets A and B (seven
+``64x256`` each, one word a class, with equal contents), and the reach words
+are registered at the macros. The vector update for one pair is
+
+.. code-block:: none
+
+   v1[p] = (start[p] | v[p-1] | self[p] & v[p]) & reachA[p]
+   v2[p] = (start[p] | v1[p-1] | self[p] & v1[p]) & reachB[p]
+   v'    = count == 2 ? v2 : count == 1 ? v1 : v
+
+and it completes in one cycle, because the next pair needs the result. The
+count is registered a cycle ahead in one copy per 128 positions, so no net in
+the update drives more than about 130 loads. A stalled pair enters as a
+count of zero.
+
+Hits are ``v1 & accept`` when the count is at least 1 and ``v2 & accept`` when
+it is 2. Each pair's hits and their per-256-position OR flags go into one of
+two hit slots, and events leave one a cycle in scan order. A pair stays in the
+slice's input queue until its update commits. When no hit slot is free for a
+pair that reaches the update, that pair and those behind it in the class and
+reach stages are squashed and issued again from the queue, so no pair and no
+hit is dropped.
+
+The context store (seven ``64x256``) holds each flow's vector. A flow whose
+valid bit is clear restores zero. Every accepted table write clears the live
+vector, the save and restore registers and every vector-valid bit in all
+slices, because a vector computed under the old tables means nothing under
+the new ones. The save and restore registers sit in the context band and move
+each 256-bit word across the A row as two 128-bit halves over two cycles.
+
+The merge unit keeps a queue of four events for each slice, returns event
+credits as it takes from them, takes the four round robin, adds the slice
+number, and queues events in a ``256x64`` ahead of ``m_axis``. The queue is
+single-port, so it sustains one event every two cycles, and a register bypass
+carries an event past it when it is empty. A full queue withholds event
+credits, which stalls the slices and, through the pair credits, ingress.
+
+The AHB-Lite slave runs on ``hclk``, and every output comes straight from a
+register. ``ID`` and ``BRIDGE`` are answered on the fabric side. Every other
+access is non-posted: the slave holds address and data, raises a request
+level that crosses through a synchronizer, and waits for the core's
+acknowledge level with its verdict and read data. The core acts only on a
+rising request that it sees after its own reset ends, and the slave raises a
+request only while the returned acknowledge is low, so neither reset alone
+can create or repeat an access. A core-side sequencer performs table writes
+over a narrow configuration bus to the slices, only while the engine is
+disabled and idle.
+
+Slice interface
+---------------
+
+Every slice port is driven from a register and captured in a register, so no
+combinational path crosses the partition boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - ungated core clock, the root clock gate is inside the slice
+   * - ``reset``
+     - in
+     - 1
+     - synchronous reset, active high
+   * - ``wake``
+     - in
+     - 1
+     - opens the root clock gate from two cycles before any transfer to two
+       after the last
+   * - ``pair_valid``, ``pair_first``, ``pair_start``, ``pair_count[1:0]``,
+       ``pair_byte0[7:0]``, ``pair_byte1[7:0]``, ``pair_delta[1:0]``,
+       ``pair_flow[5:0]``, ``pair_offset[44:0]``
+     - in
+     - 77
+     - pair record
+   * - ``pair_credit``
+     - out
+     - 1
+     - one pulse a committed pair, 12 credits
+   * - ``next_valid``, ``next_flow[5:0]``
+     - in
+     - 7
+     - announcement of the next segment's flow
+   * - ``cfg_valid``, ``cfg_addr[8:0]``, ``cfg_wdata[31:0]``
+     - in
+     - 42
+     - table write, word address within the slice's table window
+   * - ``cfg_clear``
+     - in
+     - 1
+     - a table write was accepted: clear vectors and valid bits
+   * - ``event_valid``, ``event_flow[5:0]``, ``event_position[10:0]``,
+       ``event_offset[44:0]``
+     - out
+     - 63
+     - match event
+   * - ``event_credit``
+     - in
+     - 1
+     - one pulse an event taken by the merge unit, 4 credits
+   * - ``busy``
+     - out
+     - 1
+     - the slice holds work or events, or a credit is outstanding
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 17
+     - scan
+
+The root gate's enable register is on the ungated clock. The gate is open
+while ``wake`` is high, while ``reset`` is high and for 8 cycles after it,
+while the slice is busy, and while an event credit is outstanding, so that a
+credit returned after the slice went quiet is never lost.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - How it is met
+   * - rate
+     - 2 decoded bytes a cycle on unescaped text
+     - window of eight prepared bytes, vector update in one cycle, flow
+       switch prefetched
+   * - new flow's 1,024-byte segment
+     - 540 cycles
+     - 512 pair cycles plus the pipeline fill, with the switch announced
+       from ingress
+   * - byte in to event out, idle engine
+     - 20 cycles
+     - 16 for the first pair of a beat, so that its last pair lands at 19
+   * - slice utilization
+     - 58% (cells, taps and macros over the core)
+     - outline from the first synthesis
+   * - SLVT
+     - 32% of instances a level
+     - LVT and RVT first, SLVT only where the vector loop or the class
+       lookup needs it
+   * - core skew
+     - 120 ps, flat
+     - designed trunk, slice latency from its views
+   * - idle power
+     - 15% of full load, standard cells
+     - root clock gate in each slice
+   * - static IR drop
+     - 2.5% a rail in all
+     - 1.5% inside a slice, 1.0% at the top
+
+The latency budget in cycles is ingress 1, buffer 2, normalizer 2,
+broadcast 1, class and reach read 2, update 1, hits 3, slice output 1,
+merge 2 and ``m_axis`` 1.
+
+Floorplan
+---------
+
+The slice is laid out in seven stripes, one for each 256-position group, each
+45.25 um wide (a 33.25 um macro and a 12 um channel on its pin side). Each
+macro's 521 signal pins lie on its west edge on M4, and the channel gives
+their escape about 330 M3 and 250 M5 tracks. From the spine-facing edge
+inward the rows are the B reach masks (MX, so their read pins face the
+vector), the vector band, the A reach masks (R0), the context band and the
+context store (R0) along the far edge. Each group's three macros and its 256
+positions share one stripe, so only the two neighbor bits cross between
+stripes. The slice pins are in the middle third of the spine-facing edge,
+and its clock pin is at that edge's centre.
+
+The top stands the slices in a 2x2 grid, the north pair in R0 and the south
+pair in MX, so that every slice's pins face the spine. The spine runs west
+to east between the rows. It holds the segment buffer at the west end next to
+the ingress pins, then the normalizer and flow table, the AHB-Lite slave and
+crossing at the centre under the north channel, and the merge unit and match
+queue at the east end next to the match pins. The channel between the two
+north slices, and the one between the two south slices, is 12 um.
+
+The requirements ask for a top of about 2:1. With near-square slices in a
+2x2 grid, 2:1 would need a north-south spine about 480 um wide, about
+0.26 mm2 of almost empty silicon in each of eight engines. The top keeps the
+west-east spine, and its aspect (about 1.15:1) follows from the grid. This
+deviation is open.
+
+Power and clocks
+----------------
+
+Inside a slice the grid has M1 and M2 rails, M5 straps that also cross the
+SRAMs' M4 supply pins, and M6 straps, which are the slice's supply pins. The
+top adds M7 straps over everything, joined to the slices' M6 pins, and its
+supply pins are the M7 straps. Signals stay on M1 to M6 in a slice and M1 to
+M7 at the top.
+
+At the top, ``clk`` enters on the west edge at the spine and runs on a
+designed trunk to the die centre, where four equal branches reach the slices'
+clock pins, and the spine's own registers are balanced to the slices'
+latency. Each slice has a root clock gate at its clock pin. The SRAMs' 50 ps
+input hold is met by clocking the macro pins on their own branch, ahead of
+the registers that drive them, with the offset sized at the fast corner.
+
+Sizes and margins
+-----------------
+
+``POSITIONS`` is 1,792. The slice synthesized to 59,959 cells at that size
+(run ``slice-synth-1`` in ``runs/``), and every smaller size gives fewer
+cells, so 1,792 is the value nearest the planned 71,000. The top's own logic
+synthesized to 8,773 cells.
+
+The slice's width is seven stripes of 45.25 um, 316.76 um. Its height comes
+from 58% utilization of cells (10,356.7 um2), taps (about 324 um2) and
+macros (32,678.1 um2) over the core, 74,757 um2, which gives 236.25 um in
+whole rows. With a 0.54 um margin the slice outline is 317.84 x 237.33 um.
+The vector band takes 55.8 um of the height and the context band 37.4 um,
+in proportion to the cells that each holds. The top then comes to 655.8 x
+542.7 um, with 12 um channels between the slices and a 60 um spine.
+
+Every slice port is registered on both sides, so the period is split between
+the top's wires and the slice's inside. Of the 694 ps, 20 ps is
+uncertainty. The spine's side takes 400 ps: about 60 ps of clock-to-output
+and a buffered broadcast of up to 190 um to the farthest slice pin, 140 to
+250 ps, which leaves more than 100 ps. The slice's side takes 274 ps: a pin
+sits at most about 50 um from its capture register, and buffer, wire and
+setup take 100 to 140 ps. The slice's constraints give every port 400 ps
+from the mean clock arrival, and the same split holds at 666 ps with 372 ps
+for the spine.

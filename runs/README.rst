@@ -1,0 +1,90 @@
+Runs
+====
+
+Each run that decided something has a record here. Figures are at the slow
+corner with ideal clocks, from the placement estimate of the wires, unless a
+record says otherwise. Hold is before hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - ``slice-synth-1``
+     - slice
+     - synthesis
+     - +1 (estimate)
+     -
+     -
+     -
+     -
+     - 9,567
+     - ``sizing.rst``
+   * - ``slice-place-2``
+     - slice
+     - placement
+     - -134.9
+     - -12,447.5
+     - +18.7
+     -
+     -
+     - 12,837
+     - ``slice-placement.rst``
+   * - ``slice-place-3``
+     - slice
+     - placement
+     - -144.8
+     -
+     -
+     -
+     -
+     -
+     - ``slice-placement.rst``
+   * - ``slice-place-4``
+     - slice
+     - placement
+     - +42.6
+     - 0
+     - +24.8
+     - 745 (trial global route)
+     -
+     - 12,850
+     - ``slice-placement.rst``
+   * - ``top-place-1``
+     - top
+     - placement
+     - -13.8
+     - -61.9
+     -
+     -
+     -
+     -
+     - ``top-placement.rst``
+   * - ``top-place-2``
+     - top
+     - placement
+     - +13.2
+     - 0
+     - +23.2
+     -
+     -
+     - 2,054
+     - ``top-placement.rst``
+   * - ``bench-1``
+     - both
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``
