@@ -456,8 +456,8 @@ and 16 of ``hclk``, and both clocks must run while either is low.
    * - ``hresetn``
      - the slave's registers and any access in progress
      - ``ahb_readyout`` high and ``ahb_resp`` low, transfers are ignored
-     - transfers are taken from the second rising edge of ``hclk`` after
-       ``hresetn`` rises
+     - the slave is out of reset at the second rising edge of ``hclk``
+       after ``hresetn`` rises, and takes transfers from the next edge on
    * - both
      - both of the above
      - both of the above

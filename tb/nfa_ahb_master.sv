@@ -26,6 +26,9 @@ module nfa_ahb_master (
   // Rising edges of hclk so far
   longint edges = 0;
 
+  // Rising edges of hclk since hresetn rose
+  int released_edges = 0;
+
   // Transfers of the current batch
   access_t batch [$];
 
@@ -58,6 +61,12 @@ module nfa_ahb_master (
 
   always @(posedge hclk)
     edges <= edges + 1;
+
+  always @(posedge hclk or negedge hresetn)
+    if (!hresetn)
+      released_edges <= 0;
+    else
+      released_edges <= released_edges + 1;
 
   function automatic void complain(string message);
     errors++;
@@ -145,6 +154,14 @@ module nfa_ahb_master (
     end
     if (batch.size() == 0 || !hresetn)
       return;
+
+    // Hold the first address phase until the slave's reset has ended
+    // The slave's reset ends at the second rising edge after hresetn rises, so the first address phase is sampled at the third.
+    while (released_edges < 2) begin
+      @(posedge hclk or negedge hresetn);
+      if (!hresetn)
+        return;
+    end
     #0.01;
     drive_address(batch[0]);
     presented = 0;

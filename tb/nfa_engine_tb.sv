@@ -514,7 +514,7 @@ module nfa_engine_tb;
     item = make_access(32'(ADDRESS_ID), 1'b0, '0);
     raw_access(item);
     if (item.aborted || item.response || item.rdata != ID_VALUE)
-      fail($sformatf("ID read in the second hclk cycle after hresetn rose: %s, 0x%08h",
+      fail($sformatf("ID read in the first hclk cycle after the fabric reset ended: %s, 0x%08h",
                      item.aborted ? "cut" : item.response ? "ERROR" : "OKAY", item.rdata));
 
     // Read PARAMS once the core is out of reset
