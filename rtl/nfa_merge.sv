@@ -1,0 +1,237 @@
+// Match event merge
+
+module nfa_merge
+  import nfa_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                reset,
+  input  logic                                scan_en,
+
+  // Slice events
+  input  logic [SLICES-1:0]                   event_valid,
+  input  logic [SLICES-1:0][FLOW_BITS-1:0]    event_flow,
+  input  logic [SLICES-1:0][POSITION_BITS-1:0] event_position,
+  input  logic [SLICES-1:0][OFFSET_BITS-1:0]  event_offset,
+  output logic [SLICES-1:0]                   event_credit,
+
+  // Match stream
+  output logic                                out_valid,
+  output logic [63:0]                         out_data,
+  input  logic                                out_ready,
+  output logic                                event_taken,
+
+  output logic                                idle
+);
+
+  localparam int EVENT_BITS = FLOW_BITS + POSITION_BITS + OFFSET_BITS;
+  localparam int QUEUE_WORDS = 256;
+
+  logic [EVENT_BITS-1:0] slice_queue [SLICES][EVENT_CREDITS];
+  logic [2:0]            slice_write [SLICES];
+  logic [2:0]            slice_read [SLICES];
+  logic [SLICES-1:0]     head_valid;
+  logic [EVENT_BITS-1:0] head_data [SLICES];
+
+  logic [1:0]            turn;
+  logic [1:0]            turn_next;
+  logic [SLICES-1:0]     grant;
+  logic [SLICES-1:0]     grant_next;
+  logic [SLICES-1:0]     head_valid_next;
+  logic [SLICES-1:0]     single;
+  logic [1:0]            chosen;
+  logic                  any;
+  logic [EVENT_BITS-1:0] chosen_data;
+  logic [63:0]           chosen_word;
+
+  logic [7:0]            queue_write;
+  logic [7:0]            queue_read;
+  logic [8:0]            queue_count;
+  logic                  read_pending;
+  logic [63:0]           queue_data;
+
+  logic [1:0]            out_count;
+  logic                  out_room;
+  logic                  queue_empty;
+  logic                  read_issue;
+  logic                  bypass;
+  logic                  write;
+  logic                  take;
+  logic                  push;
+  logic [63:0]           push_data;
+  logic                  pop;
+  logic                  out_load;
+  logic                  out_clock;
+  logic                  spare_valid;
+  logic [63:0]           spare_data;
+  logic                  spare_load;
+  logic                  spare_clock;
+
+  // Queue each slice's events
+  for (genvar s = 0; s < SLICES; s++) begin : slice
+    for (genvar j = 0; j < EVENT_CREDITS; j++) begin : entry
+      logic                  enable;
+      logic                  clock;
+      logic [EVENT_BITS-1:0] content;
+
+      assign enable = event_valid[s] & (slice_write[s][1:0] == 2'(j));
+
+      nfa_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .clk_gated   (clock)
+      );
+
+      always_ff @(posedge clock) begin
+        content <= {event_flow[s], event_position[s], event_offset[s]};
+      end
+
+      assign slice_queue[s][j] = content;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slice_write[s] <= 3'd0;
+        slice_read[s] <= 3'd0;
+        event_credit[s] <= 1'b0;
+      end else begin
+        if (event_valid[s]) begin
+          slice_write[s] <= slice_write[s] + 3'd1;
+        end
+        if (take & grant[s]) begin
+          slice_read[s] <= slice_read[s] + 3'd1;
+        end
+        event_credit[s] <= take & grant[s];
+      end
+    end
+
+    assign head_valid[s] = (slice_write[s] != slice_read[s]);
+    assign single[s] = (slice_write[s] - slice_read[s] == 3'd1);
+
+    assign head_data[s] = slice_queue[s][slice_read[s][1:0]];
+  end
+
+  // Pick a slice in turn
+  // The choice is made one cycle ahead from the next state of the queues, so that it leaves a register.
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      head_valid_next[k] = event_valid[k] | (head_valid[k] & ~(take & grant[k] & single[k]));
+    end
+    turn_next = take ? chosen + 2'd1 : turn;
+    grant_next = '0;
+    for (int k = SLICES - 1; k >= 0; k--) begin
+      if (head_valid_next[2'(turn_next + 2'(k))]) begin
+        grant_next = '0;
+        grant_next[2'(turn_next + 2'(k))] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      turn <= 2'd0;
+      grant <= '0;
+    end else begin
+      turn <= turn_next;
+      grant <= grant_next;
+    end
+  end
+
+  always_comb begin
+    chosen = 2'd0;
+    chosen_data = '0;
+    for (int k = 0; k < SLICES; k++) begin
+      if (grant[k]) begin
+        chosen = 2'(k);
+      end
+      chosen_data = chosen_data | ({EVENT_BITS{grant[k]}} & head_data[k]);
+    end
+  end
+
+  assign any = |grant;
+  assign chosen_word = {chosen_data[EVENT_BITS-1:EVENT_BITS-FLOW_BITS], chosen,
+                        chosen_data[EVENT_BITS-FLOW_BITS-1:0]};
+
+  // Share the single port of the match queue
+  // The queue reads and writes on alternate cycles at best, and an event skips it when it is empty. No
+  // decision here depends on out_ready, which arrives late from the port.
+  assign out_room = (out_count != 2'd2);
+  assign queue_empty = (queue_count == 9'd0);
+  assign read_issue = ~queue_empty & ~read_pending & out_room;
+  assign bypass = any & queue_empty & ~read_pending & out_room;
+  assign write = any & ~bypass & ~read_issue & (queue_count != 9'(QUEUE_WORDS));
+  assign take = bypass | write;
+
+  nfa_sram_256x64 u_queue (
+    .rd_out  (queue_data),
+    .addr_in (write ? queue_write : queue_read),
+    .we_in   (write),
+    .wd_in   (chosen_word),
+    .clk     (clk),
+    .ce_in   (write | read_issue)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_write <= 8'd0;
+      queue_read <= 8'd0;
+      queue_count <= 9'd0;
+      read_pending <= 1'b0;
+    end else begin
+      if (write) begin
+        queue_write <= queue_write + 8'd1;
+      end
+      if (read_issue) begin
+        queue_read <= queue_read + 8'd1;
+      end
+      queue_count <= queue_count + {8'd0, write} - {8'd0, read_issue};
+      read_pending <= read_issue;
+    end
+  end
+
+  // Keep the offered event and one behind it
+  assign push = bypass | read_pending;
+  assign push_data = read_pending ? queue_data : chosen_word;
+  assign pop = out_valid & out_ready;
+  assign out_load = push & ((out_count == 2'd0) | ((out_count == 2'd1) & pop)) | (pop & spare_valid);
+  assign spare_load = push & (out_count == 2'd1) & ~pop;
+
+  nfa_clock_gate u_gate_out (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .clk_gated   (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_data <= spare_valid ? spare_data : push_data;
+  end
+
+  nfa_clock_gate u_gate_spare (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .clk_gated   (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= push_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      out_valid <= out_load | (out_valid & ~pop);
+      spare_valid <= spare_load | (spare_valid & ~pop);
+    end
+  end
+
+  assign out_count = {1'b0, out_valid} + {1'b0, spare_valid};
+
+  assign event_taken = pop;
+
+  assign idle = ~(|head_valid) & queue_empty & ~read_pending & ~out_valid & ~spare_valid;
+
+endmodule
