@@ -5,6 +5,7 @@ NUM_CORES ?= 4
 export NUM_CORES
 
 include tools/tools.mk
+include tools/router.mk
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
@@ -37,7 +38,12 @@ BLOCK_FAST_LIBS := $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block)_fa
 BLOCK_VIEWS := $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYP_LIBS) $(BLOCK_FAST_LIBS)
 
 # Layout scripts of the level
-LEVEL_SCRIPTS := $(wildcard flow/$(LEVEL)/*.tcl)
+# The clock tree and routing stages have hooks of their own, which the earlier
+# stages leave out of their stamps.
+CTS_SCRIPTS := $(wildcard $(addprefix flow/$(LEVEL)/,cts.tcl post_cts.tcl))
+GRT_SCRIPTS := $(wildcard flow/$(LEVEL)/grt.tcl)
+ROUTE_SCRIPTS := $(wildcard flow/$(LEVEL)/route.tcl)
+LEVEL_SCRIPTS := $(filter-out $(CTS_SCRIPTS) $(GRT_SCRIPTS) $(ROUTE_SCRIPTS),$(wildcard flow/$(LEVEL)/*.tcl))
 
 STAMP := python3 flow/common/stamp.py
 STAMPS := $(BUILD)/stamps
@@ -54,6 +60,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   BLOCK_TYP_LIBS="$(abspath $(BLOCK_TYP_LIBS))" BLOCK_FAST_LIBS="$(abspath $(BLOCK_FAST_LIBS))"
 RUN_SCRIPT = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
+# The clock tree and routing stages read route.mk, which adds their settings to config.mk
+ROUTE_CONFIG := $(firstword $(wildcard flow/$(LEVEL)/route.mk) $(LEVEL_CONFIG))
+ORFS_ROUTE = $(ORFS) DESIGN_CONFIG=$(abspath $(ROUTE_CONFIG))
+
 # Save a stage's database and its DEF
 define save_stage
 cp $(RESULTS)/$(1).odb $(BUILD)/$(2).odb.tmp
@@ -62,12 +72,15 @@ $(call RUN_SCRIPT,flow/common/write_def.tcl,$(2)_def) ODB_FILE=$(abspath $(BUILD
 mv $(BUILD)/$(2).odb.tmp $(BUILD)/$(2).odb
 endef
 
-.PHONY: all synth floorplan place abstract blocks report check check-fails picture clean FORCE
+.PHONY: all synth floorplan place cts grt route abstract blocks report check check-fails picture clean FORCE
 all: place check $(if $(filter $(LEVEL),$(HARDENED)),abstract)
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
 abstract: $(BUILD)/abstract/$(LEVEL).lef
 
 # Blocks of this level
@@ -128,6 +141,85 @@ report: $(BUILD)/place.odb
 	  TIMING_REPORT=$(abspath $(BUILD)/reports/place_timing.txt) > /dev/null
 	@grep -h "^wns\|^tns\|^cells" $(BUILD)/reports/place_timing.txt
 
+# Report a layout stage's clocks and timing with the stage's parasitics
+define report_stage
+$(call RUN_SCRIPT,flow/common/report_layout.tcl,$(1)_report) ODB_FILE=$(abspath $(BUILD)/$(1).odb) \
+  PARASITICS=$(2) SPEF_FILE=$(abspath $(BUILD)/$(1).spef) LAYOUT_REPORT=$(abspath $(BUILD)/reports/$(1)_timing.txt) > /dev/null
+@grep -h "^latency_mean\|^skew\|^sram\|^setup_wns_slow\|^setup_tns\|^hold\|^clock\|^cells" $(BUILD)/reports/$(1)_timing.txt
+endef
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(LEVEL)/base
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(LEVEL)/base
+
+# Record the overflow of the first global route and of the last incremental one
+# The router writes its report only for a route that overflows.
+define grt_overflow
+if [ -f $(ORFS_REPORTS)/congestion.rpt ]; then cp $(ORFS_REPORTS)/congestion.rpt $(BUILD)/reports/grt_congestion.rpt; \
+else : > $(BUILD)/reports/grt_congestion.rpt; fi
+$(ROUTER_OVERFLOW) $(ORFS_LOGS)/5_1_grt.log > $(BUILD)/reports/grt_overflow.txt
+endef
+
+# Mark the global route's overflow on the placed design, drawn by an open tool
+define congestion_picture
+QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(BUILD)/cts.def) PICTURE_FILE=$(abspath $(BUILD)/reports/grt_congestion.png) \
+  CONGESTION_REPORT=$(abspath $(BUILD)/reports/grt_congestion.rpt) PLATFORM_DIR=$(PLATFORM_DIR) \
+  MACRO_LEFS="$(MACRO_LEFS) $(abspath $(BLOCK_LEFS))" \
+  timeout 600 openroad -gui -no_init -no_splash flow/common/congestion_picture.tcl > $(BUILD)/reports/grt_congestion.log 2>&1
+@echo "congestion picture: $(BUILD)/reports/grt_congestion.png"
+endef
+
+# Clock tree: the SRAMs' early branch, then timing repair against the built tree
+$(STAMPS)/cts: $(BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/place.odb $(BUILD)/place.sdc $(SDC) $(LEVEL_CONFIG) $(ROUTE_CONFIG) $(CTS_SCRIPTS) \
+	  tools/router.mk flow/common/report_layout.tcl flow/common/write_def.tcl --set "tool=$(ROUTER_VERSION)"
+
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	@echo "== clock tree of $(LEVEL)"
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/place.odb $(RESULTS)/3_place.odb
+	cp $(BUILD)/place.sdc $(RESULTS)/3_place.sdc
+	$(ORFS_ROUTE) do-cts CTS_ARGS='$(ROUTER_CTS_ARGS)'
+	$(call save_stage,4_cts,cts,4_cts)
+	$(call report_stage,cts,placement)
+
+# Global route, with repair on its parasitics
+$(STAMPS)/grt: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts.odb $(BUILD)/cts.sdc $(LEVEL_CONFIG) $(ROUTE_CONFIG) $(GRT_SCRIPTS) \
+	  flow/common/report_layout.tcl flow/common/congestion_picture.tcl flow/common/write_def.tcl \
+	  --set "tool=$(ROUTER_VERSION)"
+
+$(BUILD)/grt.odb: $(STAMPS)/grt
+	@echo "== global route of $(LEVEL)"
+	mkdir -p $(RESULTS) $(BUILD)/reports
+	cp $(BUILD)/cts.odb $(RESULTS)/4_cts.odb
+	cp $(BUILD)/cts.sdc $(RESULTS)/4_cts.sdc
+	rm -f $(ORFS_REPORTS)/congestion.rpt $(BUILD)/reports/grt_failed $(BUILD)/reports/grt_overflow.txt
+	$(ORFS_ROUTE) do-grt || echo "global route failed" > $(BUILD)/reports/grt_failed
+	$(call grt_overflow)
+	$(call congestion_picture)
+	test ! -f $(BUILD)/reports/grt_failed
+	$(call save_stage,5_1_grt,grt,5_1_grt)
+	$(call report_stage,grt,global_routing)
+	@cat $(BUILD)/reports/grt_overflow.txt
+
+# Detailed route and fill
+$(STAMPS)/route: $(BUILD)/grt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/grt.odb $(BUILD)/grt.sdc $(LEVEL_CONFIG) $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) \
+	  flow/common/report_layout.tcl flow/common/write_def.tcl --set "tool=$(ROUTER_VERSION)"
+
+$(BUILD)/route.odb: $(STAMPS)/route
+	@echo "== detailed route of $(LEVEL)"
+	@grep -q "^overflow_final 0 tracks" $(BUILD)/reports/grt_overflow.txt || \
+	  { echo "route: the global route overflows, see $(BUILD)/reports/grt_overflow.txt"; exit 1; }
+	mkdir -p $(RESULTS) $(BUILD)/reports
+	cp $(BUILD)/grt.odb $(RESULTS)/5_1_grt.odb
+	cp $(BUILD)/grt.sdc $(RESULTS)/5_1_grt.sdc
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $(BUILD)/reports/route_drc.rpt
+	$(call save_stage,5_route,route,5_route)
+	$(call report_stage,route,extraction)
+	@grep -h "DRT-0199" $(ORFS_LOGS)/5_2_route.log | tail -1
+	@echo "drc $$(grep -c "violation type" $(BUILD)/reports/route_drc.rpt) violations in $(BUILD)/reports/route_drc.rpt"
+
 # Abstract of a block: its LEF, and Liberty for each corner written in a session of its own
 $(STAMPS)/abstract: $(BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(BUILD)/place.odb $(SDC) flow/common/abstract.tcl --set "tool=$(ROUTER_VERSION)"
@@ -177,12 +269,17 @@ CI_LEVELS := nfa_slice nfa_engine
 CI_CONFIG_nfa_slice := signoff/nfa_slice.toml
 CI_CONFIG_nfa_engine := signoff/nfa_engine.toml
 
-.PHONY: ci ci-function ci-layout $(foreach level,$(CI_LEVELS),ci-bench-$(level) ci-layout-$(level))
+.PHONY: ci ci-function ci-layout ci-mutants $(foreach level,$(CI_LEVELS),ci-bench-$(level) ci-layout-$(level))
 ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout
 	@echo "ci: every step passed"
 
-ci-function: $(foreach level,$(CI_LEVELS),ci-bench-$(level))
+ci-function: $(foreach level,$(CI_LEVELS),ci-bench-$(level)) ci-mutants
+
+# Mutants over the whole RTL, which the top's bench covers
+ci-mutants: ci-bench-nfa_engine
+	@echo "== mutants"
+	signoff run signoff/nfa_engine.toml --only mutants --out $(CI_DIR)/nfa_engine_mutants
 ci-layout: $(foreach level,$(CI_LEVELS),ci-layout-$(level))
 
 # Lock, design and bench of a level

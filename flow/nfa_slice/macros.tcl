@@ -91,3 +91,17 @@ for {set group 0} {$group < $::env(MACRO_STRIPES)} {incr group} {
 puts [format "Bands: vector %.3f um high, context %.3f um high" \
   [expr {double($a_y - $b_y - $macro_height) / $dbu}] \
   [expr {double($context_y - $a_y - $macro_height) / $dbu}]]
+
+# Keep cells out of the A row's channels
+# Each A macro's 256 read pins leave its west edge into the channel, and the
+# buses between the two bands pass there too, so the global placer leaves the
+# channel's tracks to the wires. Repair may still use them, since the blockage
+# is soft.
+set row_halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+for {set group 0} {$group < $::env(MACRO_STRIPES)} {incr group} {
+  set x [expr {$core_lx + $group * $stripe_width}]
+  set blockage [odb::dbBlockage_create $block $x [expr {$a_y - $row_halo}] \
+    [expr {$x + $channel}] [expr {$a_y + $macro_height + $row_halo}]]
+  $blockage setSoft
+}
+puts "Channels: soft placement blockages in the $::env(MACRO_STRIPES) channels of the A row"
