@@ -50,8 +50,8 @@ covering run is in the verification plan and in ``tb/pending``.
      - The A write word is staged in the context band, the context buses move
        as 128-bit halves, and the channels are 12 um. About 550 signals cross
        a stripe boundary, and the slice becomes about 317 x 251 um.
-     - congestion map and overflow at the slice's first global route
-       (not run yet)
+     - congestion map and overflow at the slice's global routes
+       (runs ``slice-route-1`` to ``slice-route-8``)
    * - 5
      - 1,024-byte segments from alternating flows with a 4-cycle switch give
        1.98 bytes a cycle, and the switch pushes an idle engine's latency to
@@ -118,8 +118,8 @@ covering run is in the verification plan and in ``tb/pending``.
      - medium
      - The offset is sized at the fast corner, and the class lookup is timed
        with that offset from the first placement on.
-     - first clock tree run, with hold at FF and setup at SS of the SRAM paths
-       (not run yet)
+     - clock tree runs ``slice-route-1`` and ``slice-route-8``, with hold at
+       FF and setup at SS of the SRAM paths
    * - 13
      - A single-port ``256x64`` sustains one event every two cycles, and the
        two-cycle merge figure holds only if the queue is skipped.

@@ -58,6 +58,26 @@ record says otherwise. Hold is before hold repair.
      -
      - 12,850
      - ``slice-placement.rst``
+   * - ``slice-route-1``
+     - slice
+     - global route
+     - -35.3
+     -
+     - met
+     - 1,415
+     -
+     -
+     - ``slice-route.rst``
+   * - ``slice-route-8``
+     - slice
+     - detailed route
+     - +19.6 (extracted)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     -
+     - ``slice-route.rst``
    * - ``top-place-1``
      - top
      - placement
