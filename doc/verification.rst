@@ -106,6 +106,12 @@ What is checked
        core-side address that is in progress when ``rst_n`` falls must end
        with ERROR if it completes five or more ``hclk`` edges after the fall.
        An access that starts while ``BRIDGE`` reads 0 must end with ERROR.
+   * - Rates and latency
+     - The workload run fails when a latency probe takes more than 20 cycles,
+       when the segment probe takes more than 540 cycles, or when fewer than
+       two payload bytes a cycle are taken while the buffer is full. The
+       flows run applies the same rate check to 64-byte and 128-byte
+       segments of 48 flows, which switch flows every 32 or 64 cycles.
    * - Watchdog
      - Every run fails if nothing moves (no beat, event or access) for 20 us,
        or when it passes its time limit, and every wait in a run has its own
@@ -114,6 +120,12 @@ What is checked
 The margins of four and five edges are one edge wider than the three edges
 that the Engine interface document gives for the synchronizer, because the
 slave registers every output.
+
+The rate checks allow 16 bytes (two beats) against two bytes a cycle over
+the whole window, because the window opens and closes on accepted beats and
+the last beat of a segment can be partial. A window that stays full for
+fewer than 400 cycles fails, so that a rate check never passes on a window
+too short to measure.
 
 Runs
 ----
@@ -135,7 +147,9 @@ The references to findings are to the Design review document.
        39 KB of unescaped traffic on 48 flows with the source never idle, a
        segment of 263 beats, and then 9 KB of mixed traffic with escapes,
        start flags, ingress gaps and a random ``m_axis_tready``. Prints the
-       three figures and the activity window for power.
+       three figures and the activity window for power, and checks them
+       against the Rates and latency section of the Engine interface
+       document.
      - findings 5, 6 and 13
    * - ``+test=tables``
      - Every register, the unmapped addresses, every size and alignment,
@@ -151,7 +165,9 @@ The references to findings are to the Design review document.
      - Dense hits in one slice (``aa``, ``q+``) under a toggling
        ``m_axis_tready``, in all four slices (``x``) under a random one,
        ``m_axis_tready`` low until ingress stops and then released, ingress
-       gaps, and event bursts from four slices.
+       gaps, and event bursts from four slices. Last, one byte that completes
+       48 patterns of slice 0 is sent four times into an idle engine, and the
+       time of the 48 events is printed.
      - findings 1, 2 (stalls) and 13
    * - ``+test=decode``
      - ``%61b``, ``%4z``, ``%%41``, case folding, escapes split across
@@ -160,11 +176,17 @@ The references to findings are to the Design review document.
        by ``62`` with and without another flow between, one-byte segments
        and single-byte escapes under stalls, ``?xab`` for the order within a
        pair, short A, B, A segments, empty segments, a 263-beat segment with
-       a match and an escape at its split, and a full segment list.
+       a match and an escape at its split, and a full segment list. The run
+       ends with a byte-lane sweep. Slice 0 sends an event for the low
+       nibble of every decoded byte and slice 1 one for the high nibble, and
+       eight segments send ``%``, the byte value and ``0`` for every value,
+       each segment starting one lane later, so that every value passes every
+       lane of a beat as a hex digit candidate.
      - findings 2, 3, 5 and 7, cases R3 and R4
    * - ``+test=flows``
      - All 64 flows hold part of a match while the others run, then random
-       interleaving of all flows with short, long and escaped segments.
+       interleaving of all flows with short, long and escaped segments, and
+       the scan rate with a flow switch every 64 or 128 bytes.
      - finding 5
    * - ``+test=reload``
      - Flow 3 ends in ``a``, ``dc`` is loaded, flow 3 goes on with ``c``, with
@@ -202,9 +224,17 @@ The references to findings are to the Design review document.
        followed by a check of ``CONTROL``.
      - finding 9
    * - ``+test=random +seed=1``
-     - Random patterns over a small alphabet with ``%`` and digits, random
-       traffic, ready patterns and gaps, ``ENABLE`` cleared in mid-segment,
-       and reloads.
+     - Random tables over every position of every slice: five random classes
+       a slice with a reach word for each class in every group, a random
+       class map, random start and self words, one accept bit in half of the
+       accept words, and every class map word. The writes of all four
+       slices are shuffled, with about a quarter of the class words first
+       written with other values.
+       Then 4 KB of random bytes of every value, with escapes, in segments
+       of 0 to 48 bytes on all 64 flows. After that, one round of random
+       patterns over a small alphabet with ``%`` and digits, random traffic,
+       ready patterns and gaps, ``ENABLE`` cleared in mid-segment, and a
+       reload.
      - all of the above at random
 
 Findings 4, 11 and 12 concern wiring, the outline and the clock tree, and no
@@ -260,9 +290,47 @@ The bench files include their packages by path from the project root, with
 guards, so they build in any order. A run ends with ``BENCH PASS`` or with
 ``BENCH FAIL`` and the number of errors, and each error line gives the time,
 the ``clk`` cycle, what was expected and what was seen. A run stops after 20
-errors. The twelve runs take about 25 s together on the RTL at full size.
+errors. The twelve runs take about 35 s together on the RTL at full size.
 A run that fails on the current design is listed in ``tb/pending`` with its
 reason.
+
+Mutants the ports cannot show
+-----------------------------
+
+The sign-off mutant check draws mutants from the RTL, and some of them change
+only the clocking or an internal handshake that the ports never see. These
+are answered here rather than by a test, because no legal stimulus can make
+them visible.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why the ports cannot show it
+   * - Tail counter of a slice's root clock gate never counts down
+       (``nfa_slice_gate``, ``tail_count != 0`` stuck at 0)
+     - The counter keeps the value that the reset loads, so the gate enable
+       stays high after every reset and the slice clock runs in every
+       cycle. The gate only saves power, so the slice behaves exactly as
+       with the gate open, and only the power figure changes.
+   * - Wake hold reload value 8 read as 12 (``nfa_broadcast``, bit 2 of
+       ``wake_hold``)
+     - The slices' wake stays high four cycles longer after each transfer.
+       The wake opens clock gates and allows transfers, so a longer hold
+       only keeps the slices clocked for longer. No transfer is allowed
+       earlier or refused, and no port changes.
+   * - Core register state machine leaves ``ARMING`` without waiting for
+       the request to fall (``nfa_core_regs``, ``fabric_running &
+       ~request_seen`` stuck at 1)
+     - The wait only matters for a request that is still high when the
+       core's reset ends. The slave drops its request within three ``hclk``
+       edges of seeing the core in reset (about 4 ns), and the core reset
+       lasts at least 16 ``clk`` and 16 ``hclk`` edges (more than 11 ns), so
+       the request is always low again before the core leaves reset. While
+       the fabric side is in reset the machine returns to ``ARMING`` from
+       ``READY`` in the next cycle. Only a core reset shorter than the
+       Engine interface document allows would show the mutant.
 
 Limits of the bench
 -------------------
@@ -273,7 +341,10 @@ These are not checked.
 * A repeated write has no visible effect, so the rule that no reset repeats
   an access is checked only for created and lost writes.
 * The event rate of one event a cycle with an empty merge queue, and 0.5
-  otherwise, is exercised but not measured.
+  otherwise, is exercised but not checked. The ports do not show when the
+  merge queue is empty, and a single slice does not deliver one event a
+  cycle (48 events of one byte take 58 cycles), so the burst time in the
+  streams run is printed only.
 * The single-cycle ``s_axis_tready`` drops for buffer bank conflicts are
   allowed anywhere.
 * ``STATUS.ENABLE`` is compared only with no segment open, and ``IDLE`` is

@@ -15,6 +15,8 @@ module nfa_engine_tb;
   localparam real HCLK_PERIOD = 1.25;
   localparam real HCLK_PHASE = 0.313;
   localparam int RESET_EDGES = 16;
+  localparam int RATE_SLACK = 16;
+  localparam int SWITCH_LENGTHS [2] = '{64, 128};
 
   // Clocks and resets
   real period_ns = 0.694;
@@ -659,6 +661,8 @@ module nfa_engine_tb;
     end
     board.latency_active = 1'b0;
     $display("FIGURE match_latency_cycles %0d", board.latency_max);
+    if (board.latency_max > 20)
+      fail($sformatf("match latency %0d cycles, more than 20", board.latency_max));
 
     // Time a new flow's 1,024-byte segment into an idle engine
     step = "workload: segment time";
@@ -673,6 +677,8 @@ module nfa_engine_tb;
     if (board.segment_probe_cycles < 0)
       fail("segment probe: no event for the last byte");
     $display("FIGURE segment_cycles %0d", board.segment_probe_cycles);
+    if (board.segment_probe_cycles > 540)
+      fail($sformatf("segment time %0d cycles, more than 540", board.segment_probe_cycles));
     board.segment_probe_flow = -1;
 
     // Saturate ingress with unescaped text, then go on with mixed traffic
@@ -687,6 +693,7 @@ module nfa_engine_tb;
     board.rate_first_cycle = -1;
     board.rate_last_cycle = -1;
     board.rate_bytes = 0;
+    board.rate_beats = 0;
     rate_beats = queue_traffic(20000, 48, 576, 1500, needles, 2, 0, 3, 1'b1);
     rate_beats += queue_traffic(2100, 1, 2100, 2100, needles, 2, 0, 0, 1'b1);
     rate_beats += queue_traffic(12000, 48, 576, 1500, needles, 2, 0, 3, 1'b1);
@@ -709,7 +716,13 @@ module nfa_engine_tb;
       rate = real'(board.rate_bytes) / real'(board.rate_last_cycle - board.rate_first_cycle);
     end
     $display("FIGURE bytes_per_cycle %.3f", rate);
-    note($sformatf("workload: %0d bytes in %0d cycles with the buffer full", board.rate_bytes, board.rate_last_cycle - board.rate_first_cycle));
+    note($sformatf("workload: %0d bytes in %0d beats and %0d cycles with the buffer full", board.rate_bytes,
+                   board.rate_beats, board.rate_last_cycle - board.rate_first_cycle));
+
+    // Check two bytes a cycle, allowing for the window's ends
+    if (2 * (board.rate_last_cycle - board.rate_first_cycle) > board.rate_bytes + RATE_SLACK)
+      fail($sformatf("ingress took %0d bytes in %0d cycles with the buffer full, fewer than two a cycle",
+                     board.rate_bytes, board.rate_last_cycle - board.rate_first_cycle));
     note($sformatf("workload: whole run average %.3f bytes a cycle (%0d bytes in %0d cycles)",
                    real'(board.bytes_taken - phase_bytes) / real'(board.last_event_cycle - phase_start),
                    board.bytes_taken - phase_bytes, board.last_event_cycle - phase_start));
@@ -1065,6 +1078,35 @@ module nfa_engine_tb;
     wait_idle(60000);
     source.gap_percent = 0;
     sink.mode = SINK_ALWAYS;
+
+    // Time a burst of events from one slice
+    step = "streams: event rate";
+    event_rate();
+  endtask
+
+  // Send one byte that completes 48 patterns of slice 0 and time the events leaving
+  task automatic event_rate();
+    nfa_pattern_set set;
+    longint first_cycle;
+    longint target;
+    set = new(positions);
+    for (int i = 0; i < 48; i++)
+      void'(set.add(0, 37 * i, "w"));
+    void'(set.add(1, 5, "v"));
+    set.compile();
+    load(set);
+    set_enable(1'b1);
+    for (int round = 0; round < 4; round++) begin
+      wait_idle();
+      wait_cycles(100);
+      target = board.events_taken + 48;
+      send(50 + round, 1'b1, round % 2 ? "w" : "vw");
+      wait (board.events_taken > target - 48);
+      first_cycle = cycle;
+      wait (board.events_taken >= target);
+      note($sformatf("streams: 48 events of one slice in %0d cycles", cycle - first_cycle));
+    end
+    wait_idle();
   endtask
 
   // Patterns for decoding and scan order
@@ -1216,7 +1258,66 @@ module nfa_engine_tb;
       send(32 + i % 9, random.chance(10), traffic.escape(repeat_text(i % 2 ? "ab" : "ba", random.range(0, 2)), 20));
     wait_idle();
     sink.mode = SINK_ALWAYS;
+
+    // Sweep every byte value through every lane
+    step = "decode: byte lanes";
+    note("decode: every byte value after a percent sign in every lane");
+    load(nibble_tables());
+    set_enable(1'b1);
+    for (int lane = 0; lane < 8; lane++) begin
+      nfa_segment segment;
+      segment = new(44, lane == 0);
+      repeat (lane)
+        segment.bytes.push_back("x");
+      for (int value = 0; value < 256; value++) begin
+        segment.bytes.push_back(PERCENT);
+        segment.bytes.push_back(8'(value));
+        segment.bytes.push_back("0");
+      end
+      source.queue.push_back(segment);
+    end
+    wait_idle(40000);
   endtask
+
+  // Tables that name every decoded byte by its two nibbles, low nibble in slice 0 and high in slice 1
+  function automatic nfa_pattern_set nibble_tables();
+    nfa_pattern_set set;
+    set = new(positions);
+    clear_tables(set);
+    for (int s = 0; s < SLICES; s++)
+      set.class_used[s][0] = 1'b1;
+    for (int b = 0; b < 256; b++) begin
+      set.class_map[0][b] = 6'(b % 16);
+      set.class_map[1][b] = 6'(4 * (b / 16) + 3);
+    end
+    for (int s = 0; s < 2; s++) begin
+      for (int n = 0; n < 16; n++) begin
+        int class_id;
+        int position;
+        class_id = s == 0 ? n : 4 * n + 3;
+        position = 256 * ((n + 3 * s) % groups) + 128 + 16 * s + n;
+        set.class_used[s][class_id] = 1'b1;
+        set.start_bits[s][position] = 1'b1;
+        set.accept_bits[s][position] = 1'b1;
+        set.reach[s][class_id][position] = 1'b1;
+      end
+    end
+    return set;
+  endfunction
+
+  function automatic void clear_tables(nfa_pattern_set set);
+    for (int s = 0; s < SLICES; s++) begin
+      set.class_used[s] = '0;
+      set.class_count[s] = 0;
+      for (int b = 0; b < 256; b++)
+        set.class_map[s][b] = '0;
+      set.start_bits[s] = '0;
+      set.self_bits[s] = '0;
+      set.accept_bits[s] = '0;
+      for (int c = 0; c < CLASSES; c++)
+        set.reach[s][c] = '0;
+    end
+  endfunction
 
   // All flows interleaved, vectors kept across many other flows
   task automatic test_flows();
@@ -1250,6 +1351,38 @@ module nfa_engine_tb;
     void'(queue_traffic(3000, 8, 1, 400, needles, 10, 3, 2, 1'b0));
     wait_idle(80000);
     sink.mode = SINK_ALWAYS;
+
+    // Measure the scan rate with a flow switch every few beats
+    step = "flows: switch rate";
+    foreach (SWITCH_LENGTHS[i])
+      switch_rate(SWITCH_LENGTHS[i], needles);
+  endtask
+
+  // Keep the buffer full with short unescaped segments of many flows and count the bytes taken
+  task automatic switch_rate(int length, string needles [$]);
+    longint cycles;
+    note($sformatf("flows: scan rate with %0d-byte segments", length));
+    wait_idle();
+    source.gap_percent = 0;
+    sink.mode = SINK_ALWAYS;
+    stall_run = 0;
+    board.rate_full = 1'b0;
+    board.rate_first_cycle = -1;
+    board.rate_last_cycle = -1;
+    board.rate_bytes = 0;
+    board.rate_beats = 0;
+    board.rate_beats_left = queue_traffic(6000, 48, length, length, needles, 2, 0, 0, 1'b1);
+    while (board.rate_beats_left > 0)
+      @(posedge clk);
+    cycles = board.rate_last_cycle - board.rate_first_cycle;
+    note($sformatf("flows: %0d bytes in %0d cycles, %.3f bytes a cycle", board.rate_bytes, cycles,
+                   cycles > 0 ? real'(board.rate_bytes) / real'(cycles) : 0.0));
+    if (cycles < 400)
+      fail($sformatf("switch rate: the buffer stayed full for only %0d cycles", cycles));
+    else if (2 * cycles > board.rate_bytes + RATE_SLACK)
+      fail($sformatf("scan rate with %0d-byte segments: %0d bytes in %0d cycles, fewer than two a cycle", length,
+                     board.rate_bytes, cycles));
+    wait_idle();
   endtask
 
   // Table reloads between segments of live flows
@@ -1793,12 +1926,188 @@ module nfa_engine_tb;
     return set;
   endfunction
 
+  // Random words in every table of every slice, five classes a slice
+  function automatic nfa_pattern_set random_tables();
+    nfa_pattern_set set;
+    set = new(positions);
+    clear_tables(set);
+    for (int s = 0; s < SLICES; s++) begin
+      int used [$];
+      bit [255:0] word;
+      while (used.size() < 5) begin
+        int class_id;
+        class_id = random.below(CLASSES);
+        if (!set.class_used[s][class_id]) begin
+          set.class_used[s][class_id] = 1'b1;
+          used.push_back(class_id);
+        end
+      end
+      for (int b = 0; b < 256; b++)
+        set.class_map[s][b] = 6'(used[random.below(used.size())]);
+
+      // Keep the state sparse, so that the events stay near one a byte
+      for (int w = 0; w < positions / 32; w++) begin
+        set.start_bits[s][32 * w +: 32] = random.next() & random.next() & random.next() & random.next()
+                                          & random.next();
+        set.self_bits[s][32 * w +: 32] = random.next() & random.next() & random.next();
+        if (random.chance(50))
+          set.accept_bits[s][32 * w + random.below(32)] = 1'b1;
+      end
+
+      // Change two stage words from one reach word to the next, in the order of the writes, to keep the load short
+      used.sort();
+      for (int k = 0; k < 8; k++)
+        word[32 * k +: 32] = random.next() & random.next();
+      for (int g = 0; g < groups; g++) begin
+        foreach (used[i]) begin
+          repeat (2)
+            word[32 * random.below(8) +: 32] = random.next() & random.next();
+          set.reach[s][used[i]][256 * g +: 256] = word;
+        end
+      end
+    end
+    return set;
+  endfunction
+
+  // Load a set with its words in a random order across slices
+  // Reach stage words and their commit stay together and in order within a slice, because the writes are
+  // planned against the staged word. Some class words are first written with other values.
+  task automatic load_shuffled(nfa_pattern_set set);
+    access_t writes [$];
+    access_t early [$];
+    access_t order [$];
+    int unit_first [$];
+    int unit_count [$];
+    int free_units [$];
+    int reach_units [SLICES][$];
+    int remaining;
+
+    if (model.enable != STATE_FALSE)
+      set_enable(1'b0);
+    wait_idle(20000, 1'b0);
+
+    // Cut every slice's writes into units
+    for (int s = 0; s < slices; s++) begin
+      access_t list [$];
+      int first;
+      set.writes(model, s, 1'b0, list);
+      first = -1;
+      foreach (list[i]) begin
+        int offset;
+        offset = int'(list[i].address & 32'hFFF);
+        writes.push_back(list[i]);
+        if (offset >= OFFSET_STAGE) begin
+          if (first < 0)
+            first = writes.size() - 1;
+          if (offset == OFFSET_COMMIT) begin
+            unit_first.push_back(first);
+            unit_count.push_back(writes.size() - first);
+            reach_units[s].push_back(unit_first.size() - 1);
+            first = -1;
+          end
+        end else begin
+          unit_first.push_back(writes.size() - 1);
+          unit_count.push_back(1);
+          free_units.push_back(unit_first.size() - 1);
+          if (offset < OFFSET_START && random.chance(25)) begin
+            access_t other;
+            other = list[i];
+            other.wdata = random.next() & 32'h3F3F3F3F;
+            early.push_back(other);
+          end
+        end
+      end
+    end
+
+    // Merge the units at random
+    order = early;
+    remaining = free_units.size();
+    for (int s = 0; s < slices; s++)
+      remaining += reach_units[s].size();
+    while (remaining > 0) begin
+      int pick;
+      int unit;
+      pick = random.below(remaining);
+      if (pick < free_units.size()) begin
+        unit = free_units[pick];
+        free_units.delete(pick);
+      end else begin
+        pick -= free_units.size();
+        for (int s = 0; s < slices; s++) begin
+          if (pick >= 0 && pick < reach_units[s].size()) begin
+            unit = reach_units[s].pop_front();
+            pick = -1;
+          end else if (pick >= 0) begin
+            pick -= reach_units[s].size();
+          end
+        end
+      end
+      for (int i = 0; i < unit_count[unit]; i++)
+        order.push_back(writes[unit_first[unit] + i]);
+      remaining--;
+    end
+    note($sformatf("  %0d table writes in random order, %0d of them early class words", order.size(), early.size()));
+
+    // Write in batches
+    while (order.size() > 0) begin
+      pending_batch.delete();
+      while (order.size() > 0 && pending_batch.size() < 128)
+        pending_batch.push_back(order.pop_front());
+      foreach (pending_batch[i])
+        pending_batch[i].prot = 4'(random.next());
+      perform_batch();
+    end
+  endtask
+
+  // Random bytes of every value with percent escapes
+  function automatic nfa_segment random_segment(int flow, bit start, int length);
+    nfa_segment segment;
+    string hex;
+    hex = "0123456789abcdefABCDEF";
+    segment = new(flow, start);
+    while (segment.bytes.size() < length) begin
+      if (random.chance(6)) begin
+        segment.bytes.push_back(PERCENT);
+        repeat (random.below(3))
+          segment.bytes.push_back(hex[random.below(hex.len())]);
+      end else begin
+        segment.bytes.push_back(8'(random.next()));
+      end
+    end
+    while (segment.bytes.size() > length)
+      void'(segment.bytes.pop_back());
+    return segment;
+  endfunction
+
   task automatic test_random();
     nfa_pattern_set set;
     string needles [$];
     limit_ns = 300000.0;
 
-    for (int round = 0; round < 3; round++) begin
+    // Scan random bytes through random tables over every position
+    step = "random: random tables";
+    note("random: random tables over every position");
+    load_shuffled(random_tables());
+    set_enable(1'b1);
+    for (int part = 0; part < 2; part++) begin
+      int sent;
+      note($sformatf("random: random bytes on every flow, part %0d", part));
+      sink.mode = part == 0 ? SINK_ALWAYS : SINK_RANDOM;
+      sink.percent = 80;
+      source.gap_percent = 5 * part;
+      sent = 0;
+      while (sent < 2000) begin
+        int length;
+        length = random.range(0, 48);
+        source.queue.push_back(random_segment(traffic.pick_flow(FLOWS), random.chance(4), length));
+        sent += length;
+      end
+      wait_sent(80000);
+      check_counters();
+      wait_idle(80000);
+    end
+
+    for (int round = 0; round < 1; round++) begin
       step = $sformatf("random: round %0d", round);
       note($sformatf("random: round %0d", round));
       set = random_patterns(needles);
@@ -1813,7 +2122,7 @@ module nfa_engine_tb;
                           random.range(5, 40), random.below(8), random.below(10), 1'b0));
 
       // Disable in mid-segment, then enable again
-      if (round % 2) begin
+      if (round % 2 == 0) begin
         while (!model.segment_open)
       @(posedge clk);
         set_enable(1'b0);

@@ -52,6 +52,7 @@ package nfa_scoreboard;
     longint rate_first_cycle;
     longint rate_last_cycle;
     longint rate_bytes;
+    longint rate_beats;
 
     function new();
       model = null;
@@ -74,6 +75,7 @@ package nfa_scoreboard;
       rate_first_cycle = -1;
       rate_last_cycle = -1;
       rate_bytes = 0;
+      rate_beats = 0;
     endfunction
 
     function void fail(string message);
@@ -217,6 +219,7 @@ package nfa_scoreboard;
           end else begin
             rate_last_cycle = cycle;
             rate_bytes += count;
+            rate_beats++;
           end
         end
       end

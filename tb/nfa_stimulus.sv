@@ -81,6 +81,7 @@ package nfa_stimulus;
     symbol_t symbols [$];
     bit [5:0] class_map [SLICES][256];
     int class_count [SLICES];
+    bit [CLASSES-1:0] class_used [SLICES];
     vector_t start_bits [SLICES];
     vector_t self_bits [SLICES];
     vector_t accept_bits [SLICES];
@@ -202,6 +203,9 @@ package nfa_stimulus;
           end
         end
         class_count[s] = next_class;
+        class_used[s] = '0;
+        for (int c = 0; c < next_class; c++)
+          class_used[s][c] = 1'b1;
         for (int b = 255; b >= 0; b--)
           class_members[s][class_map[s][b]][b] = 1'b1;
 
@@ -269,12 +273,12 @@ package nfa_stimulus;
 
       // Reach words, zero words first so that the stage changes little
       for (int g = 0; g < groups; g++)
-        for (int c = 0; c < class_count[slice]; c++)
-          if (reach[slice][c][256 * g +: 256] == '0)
+        for (int c = 0; c < CLASSES; c++)
+          if (class_used[slice][c] && reach[slice][c][256 * g +: 256] == '0)
             order.push_back(g * CLASSES + c);
       for (int g = 0; g < groups; g++)
-        for (int c = 0; c < class_count[slice]; c++)
-          if (reach[slice][c][256 * g +: 256] != '0)
+        for (int c = 0; c < CLASSES; c++)
+          if (class_used[slice][c] && reach[slice][c][256 * g +: 256] != '0)
             order.push_back(g * CLASSES + c);
       staged = target.stage;
       staged_known = target.stage_known;
