@@ -42,6 +42,9 @@ module nfa_slice
   output logic [7:0]               scan_out
 );
 
+  // Size the pair tags
+  localparam int TAG_BITS = 3;
+
   // Keep both clock nets by name for the clock tree scripts
   (* keep *) logic               register_clock;
   (* keep *) logic               memory_clock;
@@ -66,22 +69,23 @@ module nfa_slice
   logic [CLASS_BITS-1:0]         lookup_class0;
   logic [CLASS_BITS-1:0]         lookup_class1;
 
-  logic                          class_load;
   logic [CLASS_BITS-1:0]         class_value_a;
   logic [CLASS_BITS-1:0]         class_value_b;
-  logic                          reach_read;
   logic [GROUPS-1:0]             reach_write;
+  logic                          broadcast_valid;
   logic                          read_valid;
   logic                          read_first;
   logic                          read_start;
   logic [FLOW_BITS-1:0]          read_flow;
-  logic                          control_count1;
-  logic                          control_count2;
-  logic                          control_live;
-  logic                          control_restore;
-  logic                          control_capture;
-  logic [1:0]                    control_load0;
-  logic [1:0]                    control_load1;
+  logic                          decide_free;
+  logic                          decide_room;
+  logic                          decide_second;
+  logic                          decide_target;
+  logic                          decide_clear;
+  logic                          decide_renew;
+  logic                          decide_restore;
+  logic                          decide_switch;
+  logic                          decide_hold;
   logic                          update_commit;
   logic                          update_first;
   logic                          update_switch;
@@ -106,12 +110,10 @@ module nfa_slice
   logic                          save_write_next;
   logic                          save_busy;
 
-  logic [GROUPS-1:0]             select_active;
-  logic                          select_slot;
-  logic                          select_byte;
-  logic                          extract_enable;
-  logic                          move_out;
-  logic [1:0]                    slot_free;
+  logic [2*TAG_BITS-1:0]         slot_tag;
+  logic [GROUPS-1:0]             drain;
+  logic                          tags_free;
+  logic                          slot_room;
   logic                          hits_busy;
   logic                          credits_outstanding;
 
@@ -129,12 +131,13 @@ module nfa_slice
   logic [GROUPS:0]               step_chain;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [GROUPS*CHUNKS-1:0]      flags;
-  logic [GROUPS-1:0]             out_valid;
-  logic [GROUPS-1:0]             out_single;
-  logic [GROUPS*4-1:0]           out_word;
-  logic [GROUPS*16-1:0]          out_bits;
-  logic [GROUPS-1:0]             out_slot;
-  logic [GROUPS-1:0]             out_byte;
+  logic [GROUPS-1:0]             room;
+  logic [GROUPS-1:0]             head_valid;
+  logic [GROUPS*4-1:0]           head_word;
+  logic [GROUPS*4-1:0]           head_bit;
+  logic [GROUPS-1:0]             rank_valid;
+  logic [GROUPS*TAG_BITS-1:0]    rank_tag;
+  logic [GROUPS-1:0]             rank_second;
 
   // Open the root clock gates
   nfa_slice_gate u_gate (
@@ -222,23 +225,25 @@ module nfa_slice
     .restore_usable(restore_usable),
     .restore_mode(restore_mode),
     .save_idle(save_idle),
-    .slot_free(slot_free),
-    .class_load(class_load),
+    .slot_room(slot_room),
+    .tags_free(tags_free),
     .class_value_a(class_value_a),
     .class_value_b(class_value_b),
-    .reach_read(reach_read),
     .reach_write(reach_write),
+    .broadcast_valid(broadcast_valid),
     .read_valid(read_valid),
     .read_first(read_first),
     .read_start(read_start),
     .read_flow(read_flow),
-    .control_count1(control_count1),
-    .control_count2(control_count2),
-    .control_live(control_live),
-    .control_restore(control_restore),
-    .control_capture(control_capture),
-    .control_load0(control_load0),
-    .control_load1(control_load1),
+    .decide_free(decide_free),
+    .decide_room(decide_room),
+    .decide_second(decide_second),
+    .decide_target(decide_target),
+    .decide_clear(decide_clear),
+    .decide_renew(decide_renew),
+    .decide_restore(decide_restore),
+    .decide_switch(decide_switch),
+    .decide_hold(decide_hold),
     .update_commit(update_commit),
     .update_first(update_first),
     .update_switch(update_switch),
@@ -281,7 +286,9 @@ module nfa_slice
   );
 
   // Order the hits into events
-  nfa_slice_hits u_hits (
+  nfa_slice_hits #(
+    .TAG_BITS(TAG_BITS)
+  ) u_hits (
     .clock(register_clock),
     .reset(reset_central),
     .test_enable(scan_en),
@@ -291,18 +298,15 @@ module nfa_slice
     .update_offset(update_offset),
     .update_delta(update_delta),
     .flags(flags),
-    .out_valid(out_valid),
-    .out_single(out_single),
-    .out_word(out_word),
-    .out_bits(out_bits),
-    .out_slot(out_slot),
-    .out_byte(out_byte),
-    .select_active(select_active),
-    .select_slot(select_slot),
-    .select_byte(select_byte),
-    .extract_enable(extract_enable),
-    .move_out(move_out),
-    .slot_free(slot_free),
+    .head_valid(head_valid),
+    .head_word(head_word),
+    .head_bit(head_bit),
+    .rank_valid(rank_valid),
+    .rank_tag(rank_tag),
+    .rank_second(rank_second),
+    .slot_tag(slot_tag),
+    .drain(drain),
+    .tags_free(tags_free),
     .event_credit(event_credit),
     .event_valid(event_valid),
     .event_flow(event_flow),
@@ -312,13 +316,18 @@ module nfa_slice
     .credits_outstanding(credits_outstanding)
   );
 
+  // Admit a pair with bytes while every group has room
+  assign slot_room = &room;
+
   // Start position 0 from nothing
   assign entry_chain[0] = 1'b0;
   assign step_chain[0] = 1'b0;
 
   // Build one stripe per position group
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    nfa_slice_group u_group (
+    nfa_slice_group #(
+      .TAG_BITS(TAG_BITS)
+    ) u_group (
       .clock(register_clock),
       .reset(reset_group[group]),
       .test_enable(scan_en),
@@ -326,10 +335,8 @@ module nfa_slice
       .self_enable(self_enable[GROUP_WORDS * group +: GROUP_WORDS]),
       .accept_enable(accept_enable[GROUP_WORDS * group +: GROUP_WORDS]),
       .table_data(table_data),
-      .class_load(class_load),
       .class_value_a(class_value_a),
       .class_value_b(class_value_b),
-      .reach_read(reach_read),
       .reach_write(reach_write[group]),
       .reach_address_a(reach_address_a[CLASS_BITS * group +: CLASS_BITS]),
       .reach_address_b(reach_address_b[CLASS_BITS * group +: CLASS_BITS]),
@@ -337,13 +344,18 @@ module nfa_slice
       .reach_write_enable(reach_write_enable[group]),
       .reach_a_data(reach_a_data[GROUP_SIZE * group +: GROUP_SIZE]),
       .reach_b_data(reach_b_data[GROUP_SIZE * group +: GROUP_SIZE]),
-      .control_count1(control_count1),
-      .control_count2(control_count2),
-      .control_live(control_live),
-      .control_restore(control_restore),
-        .control_capture(control_capture),
-      .control_load0(control_load0),
-      .control_load1(control_load1),
+      .room_all(room),
+      .broadcast_valid(broadcast_valid),
+      .read_valid(read_valid),
+      .decide_free(decide_free),
+      .decide_room(decide_room),
+      .decide_second(decide_second),
+      .decide_target(decide_target),
+      .decide_clear(decide_clear),
+      .decide_renew(decide_renew),
+      .decide_restore(decide_restore),
+      .decide_switch(decide_switch),
+      .decide_hold(decide_hold),
       .entry_below(entry_chain[group]),
       .step_below(step_chain[group]),
       .entry_top(entry_chain[group + 1]),
@@ -354,18 +366,16 @@ module nfa_slice
       .save_write_next(save_write_next),
       .context_data(context_data[GROUP_SIZE * group +: GROUP_SIZE]),
       .context_write_data(context_write_data[GROUP_SIZE * group +: GROUP_SIZE]),
-      .select_active(select_active[group]),
-      .select_slot(select_slot),
-      .select_byte(select_byte),
-      .extract_enable(extract_enable),
-      .move_out(move_out),
+      .slot_tag(slot_tag),
+      .drain(drain[group]),
       .flags(flags[CHUNKS * group +: CHUNKS]),
-      .out_valid(out_valid[group]),
-      .out_single(out_single[group]),
-      .out_word(out_word[4 * group +: 4]),
-      .out_bits(out_bits[16 * group +: 16]),
-      .out_slot(out_slot[group]),
-      .out_byte(out_byte[group])
+      .room(room[group]),
+      .head_valid(head_valid[group]),
+      .head_word(head_word[4 * group +: 4]),
+      .head_bit(head_bit[4 * group +: 4]),
+      .rank_valid(rank_valid[group]),
+      .rank_tag(rank_tag[TAG_BITS * group +: TAG_BITS]),
+      .rank_second(rank_second[group])
     );
   end
 

@@ -2,7 +2,9 @@
 
 module nfa_slice_group
   import nfa_pkg::*;
-(
+#(
+  parameter int TAG_BITS = 3
+) (
   input  logic                   clock,
   input  logic                   reset,
   input  logic                   test_enable,
@@ -12,10 +14,8 @@ module nfa_slice_group
   input  logic [GROUP_WORDS-1:0] accept_enable,
   input  logic [WORD_BITS-1:0]   table_data,
 
-  input  logic                   class_load,
   input  logic [CLASS_BITS-1:0]  class_value_a,
   input  logic [CLASS_BITS-1:0]  class_value_b,
-  input  logic                   reach_read,
   input  logic                   reach_write,
   output logic [CLASS_BITS-1:0]  reach_address_a,
   output logic [CLASS_BITS-1:0]  reach_address_b,
@@ -24,13 +24,18 @@ module nfa_slice_group
   input  logic [GROUP_SIZE-1:0]  reach_a_data,
   input  logic [GROUP_SIZE-1:0]  reach_b_data,
 
-  input  logic                   control_count1,
-  input  logic                   control_count2,
-  input  logic                   control_live,
-  input  logic                   control_restore,
-  input  logic                   control_capture,
-  input  logic [1:0]             control_load0,
-  input  logic [1:0]             control_load1,
+  input  logic [GROUPS-1:0]      room_all,
+  input  logic                   broadcast_valid,
+  input  logic                   read_valid,
+  input  logic                   decide_free,
+  input  logic                   decide_room,
+  input  logic                   decide_second,
+  input  logic                   decide_target,
+  input  logic                   decide_clear,
+  input  logic                   decide_renew,
+  input  logic                   decide_restore,
+  input  logic                   decide_switch,
+  input  logic                   decide_hold,
 
   input  logic                   entry_below,
   input  logic                   step_below,
@@ -44,18 +49,16 @@ module nfa_slice_group
   input  logic [GROUP_SIZE-1:0]  context_data,
   output logic [GROUP_SIZE-1:0]  context_write_data,
 
-  input  logic                   select_active,
-  input  logic                   select_slot,
-  input  logic                   select_byte,
-  input  logic                   extract_enable,
-  input  logic                   move_out,
+  input  logic [2*TAG_BITS-1:0]  slot_tag,
+  input  logic                   drain,
   output logic [CHUNKS-1:0]      flags,
-  output logic                   out_valid,
-  output logic                   out_single,
-  output logic [3:0]             out_word,
-  output logic [15:0]            out_bits,
-  output logic                   out_slot,
-  output logic                   out_byte
+  output logic                   room,
+  output logic                   head_valid,
+  output logic [3:0]             head_word,
+  output logic [3:0]             head_bit,
+  output logic                   rank_valid,
+  output logic [TAG_BITS-1:0]    rank_tag,
+  output logic                   rank_second
 );
 
   // Keep the reach address copy beside this group's macros
@@ -68,6 +71,32 @@ module nfa_slice_group
   logic [GROUP_SIZE-1:0] hit_second;
   logic [HALF_SIZE-1:0]  restore_bus;
   logic [HALF_SIZE-1:0]  save_bus;
+
+  logic                  pass;
+  logic                  proceed;
+  logic                  class_load;
+  logic                  reach_read;
+  logic                  control_count1;
+  logic                  control_count2;
+  logic                  control_live;
+  logic                  control_restore;
+  logic                  control_capture;
+  logic [1:0]            control_load0;
+  logic [1:0]            control_load1;
+
+  // Decide the pair from the room of every group
+  assign pass = decide_room & (&room_all);
+  assign proceed = decide_free | pass;
+
+  assign control_count1 = pass;
+  assign control_count2 = pass & decide_second;
+  assign control_load0 = {pass & decide_target, pass & ~decide_target};
+  assign control_load1 = {control_count2 & decide_target, control_count2 & ~decide_target};
+  assign control_live = ~decide_clear & ~(proceed & decide_renew);
+  assign control_restore = proceed & decide_restore;
+  assign control_capture = proceed & decide_switch;
+  assign class_load = ~decide_hold | proceed;
+  assign reach_read = broadcast_valid | (read_valid & ~proceed);
 
   // Register the reach macro pins
   always_ff @(posedge clock) begin
@@ -122,7 +151,9 @@ module nfa_slice_group
   );
 
   // Hold and extract the hits
-  nfa_slice_slot u_slot (
+  nfa_slice_slot #(
+    .TAG_BITS(TAG_BITS)
+  ) u_slot (
     .clock(clock),
     .reset(reset),
     .test_enable(test_enable),
@@ -130,18 +161,16 @@ module nfa_slice_group
     .hit_second(hit_second),
     .control_load0(control_load0),
     .control_load1(control_load1),
-    .select_active(select_active),
-    .select_slot(select_slot),
-    .select_byte(select_byte),
-    .extract_enable(extract_enable),
-    .move_out(move_out),
+    .slot_tag(slot_tag),
+    .drain(drain),
     .flags(flags),
-    .out_valid(out_valid),
-    .out_single(out_single),
-    .out_word(out_word),
-    .out_bits(out_bits),
-    .out_slot(out_slot),
-    .out_byte(out_byte)
+    .room(room),
+    .head_valid(head_valid),
+    .head_word(head_word),
+    .head_bit(head_bit),
+    .rank_valid(rank_valid),
+    .rank_tag(rank_tag),
+    .rank_second(rank_second)
   );
 
   // Move context words across the A row

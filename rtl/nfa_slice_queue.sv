@@ -29,26 +29,28 @@ module nfa_slice_queue
   input  logic                   restore_usable,
   input  logic [1:0]             restore_mode,
   input  logic                   save_idle,
-  input  logic [1:0]             slot_free,
+  input  logic                   slot_room,
+  input  logic                   tags_free,
 
-  output logic                   class_load,
   output logic [CLASS_BITS-1:0]  class_value_a,
   output logic [CLASS_BITS-1:0]  class_value_b,
-  output logic                   reach_read,
   output logic [GROUPS-1:0]      reach_write,
 
+  output logic                   broadcast_valid,
   output logic                   read_valid,
   output logic                   read_first,
   output logic                   read_start,
   output logic [FLOW_BITS-1:0]   read_flow,
 
-  output logic                   control_count1,
-  output logic                   control_count2,
-  output logic                   control_live,
-  output logic                   control_restore,
-  output logic                   control_capture,
-  output logic [1:0]             control_load0,
-  output logic [1:0]             control_load1,
+  output logic                   decide_free,
+  output logic                   decide_room,
+  output logic                   decide_second,
+  output logic                   decide_target,
+  output logic                   decide_clear,
+  output logic                   decide_renew,
+  output logic                   decide_restore,
+  output logic                   decide_switch,
+  output logic                   decide_hold,
 
   output logic                   update_commit,
   output logic                   update_first,
@@ -100,6 +102,7 @@ module nfa_slice_queue
   record_t [PAIR_CREDITS-1:0]  entries;
   record_t                     waiting;
   record_t                     issued;
+  record_t                     broadcast_record;
   stage_t                      read_record;
   logic [QUEUE_INDEX_BITS-1:0] write_index;
   logic [QUEUE_INDEX_BITS-1:0] issue_index;
@@ -117,8 +120,9 @@ module nfa_slice_queue
   logic                        switch_ok;
   logic                        count1;
   logic                        count2;
+  logic                        assigned;
   logic                        target;
-  logic                        slot_ok;
+  logic                        go;
   logic                        credit;
 
   // Capture the pair port
@@ -177,7 +181,8 @@ module nfa_slice_queue
 
   // Hold a squashed pair in the class stage
   // The pair enters the update as a count of zero and is issued again from here in the next
-  // cycle, which re-reads its reach words, while the pairs behind it wait in the queue.
+  // cycle, which re-reads its reach words, while the pair behind it waits in the broadcast stage
+  // and the rest in the queue.
   assign hold = read_valid & ~proceed;
   assign issue = ~hold & (pending | in_valid);
 
@@ -198,23 +203,39 @@ module nfa_slice_queue
     end
   end
 
+  // Load the broadcast stage
+  // The classes leave a register here on their way to every stripe.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      broadcast_valid <= 1'b0;
+    end else if (~hold) begin
+      broadcast_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (~hold & issue) begin
+      broadcast_record <= issued;
+    end
+  end
+
   // Load the class stage
   always_ff @(posedge clock) begin
     if (reset) begin
       read_valid <= 1'b0;
     end else if (~hold) begin
-      read_valid <= issue;
+      read_valid <= broadcast_valid;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (~hold) begin
-      read_record.first <= issued.first;
-      read_record.start <= issued.start;
-      read_record.count <= issued.count;
-      read_record.delta <= issued.delta;
-      read_record.flow <= issued.flow;
-      read_record.offset <= issued.offset;
+    if (~hold & broadcast_valid) begin
+      read_record.first <= broadcast_record.first;
+      read_record.start <= broadcast_record.start;
+      read_record.count <= broadcast_record.count;
+      read_record.delta <= broadcast_record.delta;
+      read_record.flow <= broadcast_record.flow;
+      read_record.offset <= broadcast_record.offset;
     end
   end
 
@@ -223,10 +244,8 @@ module nfa_slice_queue
   assign read_flow = read_record.flow;
 
   // Drive the reach addresses
-  assign class_load = ~hold | commit_valid;
-  assign class_value_a = commit_valid ? commit_class : issued.class0;
-  assign class_value_b = commit_valid ? commit_class : issued.class1;
-  assign reach_read = hold | issue;
+  assign class_value_a = commit_valid ? commit_class : broadcast_record.class0;
+  assign class_value_b = commit_valid ? commit_class : broadcast_record.class1;
   assign reach_write = commit_group;
 
   // Check the flow switch
@@ -238,25 +257,36 @@ module nfa_slice_queue
   assign switch_ok = ~read_record.first
                    | (~first_blocked & (same_flow | (save_idle & (read_record.start | restore_ready))));
 
-  // Reserve a hit slot
-  // A pair in the update may still fill its slot, so the next pair needs the other one.
+  // Take turns on the hit slots
+  // Each pair with bytes loads the slot that the one before it did not. The groups report room when every
+  // word left in both slots leaves in time.
   assign count1 = |read_record.count;
   assign count2 = read_record.count[1];
-  assign target = update_load ? ~update_target : ~slot_free[0];
-  assign slot_ok = ~count1 | (update_load ? slot_free[~update_target] : |slot_free);
+  assign target = ~assigned;
 
-  assign proceed = read_valid & switch_ok & slot_ok & ~zero_vector;
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      assigned <= 1'b1;
+    end else if (proceed & count1) begin
+      assigned <= target;
+    end
+  end
 
-  // Set the update controls
-  assign control_count1 = proceed & count1;
-  assign control_count2 = proceed & count2;
-  assign control_live = ~zero_vector & ~(proceed & (read_record.start | switch_flow));
-  assign control_restore = proceed & switch_flow & ~read_record.start & (restore_mode != RESTORE_ZERO);
-  assign control_capture = proceed & switch_flow;
-  assign control_load0[0] = proceed & count1 & ~target;
-  assign control_load0[1] = proceed & count1 & target;
-  assign control_load1[0] = proceed & count2 & ~target;
-  assign control_load1[1] = proceed & count2 & target;
+  // Decide the pair
+  // A pair with bytes also needs room in every group. Each group repeats this decision from the room of
+  // all groups and the terms below, so that the room crosses the slice once on its way to the controls.
+  assign go = read_valid & switch_ok & ~zero_vector;
+  assign decide_free = go & ~count1;
+  assign decide_room = go & count1 & tags_free;
+  assign proceed = decide_free | (decide_room & slot_room);
+
+  assign decide_second = count2;
+  assign decide_target = target;
+  assign decide_clear = zero_vector;
+  assign decide_renew = read_record.start | switch_flow;
+  assign decide_restore = switch_flow & ~read_record.start & (restore_mode != RESTORE_ZERO);
+  assign decide_switch = switch_flow;
+  assign decide_hold = read_valid & ~commit_valid;
 
   // Load the update stage
   always_ff @(posedge clock) begin

@@ -41,9 +41,8 @@ module nfa_slice_vector
   localparam int COUNT2 = 1;
   localparam int LIVE = 2;
   localparam int RESTORE = 3;
-  localparam int CAPTURE = 4;
 
-  logic [QUARTERS-1:0][4:0] control;
+  logic [QUARTERS-1:0][3:0] control;
 
   logic [GROUP_SIZE-1:0] start_bits;
   logic [GROUP_SIZE-1:0] self_bits;
@@ -80,13 +79,20 @@ module nfa_slice_vector
 
   // Keep one control copy for each 64 positions
   for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_control
-    (* keep *) logic [4:0] copy;
+    (* keep *) logic [3:0] copy;
 
     always_ff @(posedge clock) begin
-      copy <= {control_capture, control_restore, control_live, control_count2, control_count1};
+      copy <= {control_restore, control_live, control_count2, control_count1};
     end
 
     assign control[quarter] = copy;
+  end
+
+  // Keep one capture copy beside the save register
+  (* keep *) logic capture;
+
+  always_ff @(posedge clock) begin
+    capture <= control_capture;
   end
 
   // Write the position tables
@@ -173,7 +179,7 @@ module nfa_slice_vector
   // The lower half crosses to the context band in the same cycle.
   nfa_clock_gate u_gate_save (
     .clk(clock),
-    .enable(control[QUARTERS-1][CAPTURE]),
+    .enable(capture),
     .test_enable(test_enable),
     .clk_gated(save_clock)
   );
