@@ -204,7 +204,15 @@ module nfa_ingress
   assign beat_valid = head_exists & ~(create & list_full);
   assign beat_last = entry_complete;
   assign beat_bytes = beat_last_flag ? head_keep_count : 4'd8;
-  assign segment_accepted = beat_taken & beat_last_flag;
+
+  // Count a segment when the port takes its last beat
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      segment_accepted <= 1'b0;
+    end else begin
+      segment_accepted <= accept & s_axis_tlast;
+    end
+  end
 
   // Track the segment being written
   always_ff @(posedge clk) begin
