@@ -291,8 +291,8 @@ guards, so they build in any order. A run ends with ``BENCH PASS`` or with
 ``BENCH FAIL`` and the number of errors, and each error line gives the time,
 the ``clk`` cycle, what was expected and what was seen. A run stops after 20
 errors. The twelve runs take about 35 s together on the RTL at full size.
-A run that fails on the current design is listed in ``tb/pending`` with its
-reason.
+A run that fails on the current design is listed in ``signoff/pending`` with
+its reason.
 
 Mutants the ports cannot show
 -----------------------------
@@ -331,6 +331,49 @@ them visible.
        the fabric side is in reset the machine returns to ``ARMING`` from
        ``READY`` in the next cycle. Only a core reset shorter than the
        Engine interface document allows would show the mutant.
+
+Surviving mutants
+-----------------
+
+With the random tables, the lane sweep and the rate checks, the mutant check
+caught 24 of the 30 mutants drawn over all modules (26 are needed) and at
+least 14 of the 20 in control logic. The survivors of that run are listed
+below, and each still needs a better test. Single-bit faults in one table
+word (start bit of slice 3 position 1,242, a restore half of one group, one
+group's self-bit write) are caught only when the random tables and text
+happen to reach that word with a live vector, so the random run needs denser
+accept bits or more text on each group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Mutant
+     - Status
+   * - ``nfa_slice_slot``: one chunk-first bit of slice 0 group 4 stuck at 0
+     - open, needs hits in both slots of that group at once
+   * - ``nfa_merge``: ``single[0]`` stuck at 1
+     - open, only costs event rate, which the bench prints but does not check
+   * - ``nfa_slice_vector``: start bit of slice 3 position 1,242 inverted
+     - open, random tables reach it by chance only
+   * - ``nfa_slice_gate``: tail counter stuck
+     - cannot be seen at the ports, see above
+   * - ``nfa_broadcast``: wake hold reload bit 2 inverted
+     - cannot be seen at the ports, see above
+   * - ``nfa_sram_64x28``: flow table high macro written in every cycle
+     - open, needs a flow whose record is read back after many other flows'
+       writes with large offsets
+   * - ``nfa_flow_table``: forward compare inverted (control)
+     - open
+   * - ``nfa_slice_vector``: high restore half of slice 3 group 4 stuck
+       (control)
+     - open, random tables reach it by chance only
+   * - ``nfa_slice_config``: start or self write enable of one group stuck
+       at 0, class write on every table write (control)
+     - open
+   * - ``nfa_slice_group``: ``decide_switch`` of slice 2 group 0 inverted
+       (control)
+     - open
 
 Limits of the bench
 -------------------
