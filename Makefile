@@ -4,6 +4,11 @@ LEVEL ?= nfa_slice
 NUM_CORES ?= 4
 export NUM_CORES
 
+# Flow scripts and kits, where the machine sets no location
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 include tools/tools.mk
 include tools/router.mk
 
