@@ -78,6 +78,16 @@ record says otherwise. Hold is before hold repair.
      - 0
      -
      - ``slice-route.rst``
+   * - ``slice-place-5``
+     - slice
+     - placement
+     - +42.1
+     - 0
+     - +16.8
+     -
+     -
+     - 13,671
+     - ``slice-placement.rst``
    * - ``top-place-1``
      - top
      - placement
@@ -98,9 +108,29 @@ record says otherwise. Hold is before hold repair.
      -
      - 2,054
      - ``top-placement.rst``
+   * - ``top-place-3``
+     - top
+     - placement
+     - +7.2
+     - 0
+     -
+     -
+     -
+     - 2,115
+     - ``top-placement.rst``
    * - ``bench-1``
      - both
      - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``
+   * - ``bench-2``
+     - both
+     - RTL bench, mutants
      -
      -
      -

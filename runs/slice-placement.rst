@@ -44,3 +44,10 @@ and 745 overflows, with the hottest spot at 113% near (52, 193) um, and
 setup 110 ps worse with global-route parasitics (WNS -66 ps). That margin
 has to come back before the clock tree. Not run: the clock tree, detailed
 routing and hold repair.
+
+The rate fix of the hit slots (per-group hit queues and a tag ring) added
+779 flops and 79 clock gates. ``slice-place-5`` is the slice of ``make ci`` on
+a clean checkout of commit 6426492: 64,852 cells at synthesis, an outline of
+316.76 x 240.03 um at 57.92%, and placed WNS +42.1 ps, TNS 0, 82,037 cells,
+9.6% SLVT and 61.0% utilization. The worst path runs from a reach macro's
+read data into the hit words. The ECO to 0.666 ns needs at least 28 ps here.

@@ -35,3 +35,9 @@ the recovery check of the core reset synchronizer. The die is 655.8 x
 slice scan outputs drive about 455 ps of slew into the top against a 320 ps
 limit, because the slice does not buffer them. Not run: the clock tree,
 routing and hold at the fast corner.
+
+``top-place-3`` is the top of ``make ci`` on a clean checkout of commit
+6426492, on the abstract of ``slice-place-5``, whose slice is 3.8 um taller:
+9,298 cells at synthesis, placed WNS +7.2 ps, TNS 0, 19,136 cells and 15.2%
+SLVT. The margin toward 0.666 ns is thin at the top, and its spine paths
+need work before the RTL freeze.
