@@ -319,18 +319,18 @@ the registers that drive them, with the offset sized at the fast corner.
 Sizes and margins
 -----------------
 
-``POSITIONS`` is 1,792. The slice synthesized to 59,959 cells at that size
-(run ``slice-synth-1`` in ``runs/``), and every smaller size gives fewer
-cells, so 1,792 is the value nearest the planned 71,000. The top's own logic
-synthesized to 8,773 cells.
+``POSITIONS`` is 1,792. The slice first synthesized to 62,129 cells at that
+size (run ``slice-synth-1`` in ``runs/``) and now synthesizes to 64,852, and
+every smaller size gives fewer cells, so 1,792 is the value nearest the
+planned 71,000. The top's own logic synthesizes to 9,298 cells.
 
 The slice's width is seven stripes of 45.25 um, 316.76 um. Its height comes
-from 58% utilization of cells (10,356.7 um2), taps (about 324 um2) and
-macros (32,678.1 um2) over the core, 74,757 um2, which gives 236.25 um in
-whole rows. With a 0.54 um margin the slice outline is 317.84 x 237.33 um.
-The vector band takes 55.8 um of the height and the context band 37.4 um,
-in proportion to the cells that each holds. The top then comes to 655.8 x
-542.7 um, with 12 um channels between the slices and a 60 um spine.
+from 58% utilization of cells (11,054.6 um2), taps (about 303 um2) and
+macros (32,678.1 um2) over the core, about 75,920 um2, which gives 240.03 um
+in whole rows. The outline script repeats this derivation from each new
+synthesis, and the vector and context bands divide the rows between the
+macro rows in proportion to the cells that each holds. The top then comes to
+655.8 x 550.4 um, with 12 um channels between the slices and a 60 um spine.
 
 Every slice port is registered on both sides, so the period is split between
 the top's wires and the slice's inside. Of the 694 ps, 20 ps is

@@ -253,7 +253,7 @@ module nfa_engine_tb;
     end
   end
 
-  // Register access helpers
+  // Register access tasks
   function automatic access_t make_access(bit [31:0] address, bit write, bit [31:0] data, bit [2:0] size = 3'b010);
     access_t item;
     item = '{default: '0};
