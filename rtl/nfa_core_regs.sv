@@ -61,6 +61,7 @@ module nfa_core_regs
   logic [31:0] events;
   logic        segments_clock;
   logic        events_clock;
+  logic        event_counted;
 
   logic        table_access;
   logic [1:0]  table_slice;
@@ -137,9 +138,20 @@ module nfa_core_regs
     end
   end
 
+  // Count an event a cycle after it is taken
+  // The handshake comes late from the match port, so it is registered ahead
+  // of the counter's clock gate.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_counted <= 1'b0;
+    end else begin
+      event_counted <= event_taken;
+    end
+  end
+
   nfa_clock_gate u_gate_events (
     .clk         (clk),
-    .enable      (event_taken | reset),
+    .enable      (event_counted | reset),
     .test_enable (scan_en),
     .clk_gated   (events_clock)
   );

@@ -60,10 +60,12 @@ module nfa_merge
   logic [63:0]           push_data;
   logic                  pop;
   logic                  out_load;
+  logic                  out_open;
   logic                  out_clock;
   logic                  spare_valid;
   logic [63:0]           spare_data;
   logic                  spare_load;
+  logic                  spare_open;
   logic                  spare_clock;
 
   // Queue each slice's events
@@ -196,20 +198,31 @@ module nfa_merge
   assign out_load = push & ((out_count == 2'd0) | ((out_count == 2'd1) & pop)) | (pop & spare_valid);
   assign spare_load = push & (out_count == 2'd1) & ~pop;
 
+  // Open the output gates without out_ready
+  // A gate's enable must settle ahead of the gate's early clock, which the
+  // port's ready cannot. The gates open on every push and while a spare is
+  // held, and the output register keeps its word unless out_load is high. The
+  // spare word is read only while spare_valid is high, so it may load on
+  // every push that finds one event offered.
+  assign out_open = push | spare_valid;
+  assign spare_open = push & (out_count == 2'd1);
+
   nfa_clock_gate u_gate_out (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_open),
     .test_enable (scan_en),
     .clk_gated   (out_clock)
   );
 
   always_ff @(posedge out_clock) begin
-    out_data <= spare_valid ? spare_data : push_data;
+    if (out_load) begin
+      out_data <= spare_valid ? spare_data : push_data;
+    end
   end
 
   nfa_clock_gate u_gate_spare (
     .clk         (clk),
-    .enable      (spare_load),
+    .enable      (spare_open),
     .test_enable (scan_en),
     .clk_gated   (spare_clock)
   );
