@@ -31,7 +31,8 @@ for {set chain 0} {$chain < 35} {incr chain} {
 }
 set core_scan_inputs [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
 set fabric_scan_inputs [get_ports {scan_in[35]}]
-set scan_outputs [get_ports {scan_out[*]}]
+set core_scan_outputs [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set fabric_scan_outputs [get_ports {scan_out[35]}]
 
 # Drivers
 # Timing views are written with timing_views set, so that no driver delay goes into their arcs.
@@ -73,8 +74,11 @@ set_input_delay {*}$core -min 0 $core_scan_inputs
 set_input_delay {*}$fabric -max 50 $fabric_scan_inputs
 set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
 
-# The scan outputs only need to settle within a core cycle in this mode, and the shift mode times them against the tester, so they are bounded from the launching edge with no output delay.
-set_max_delay 694 -ignore_clock_latency -to $scan_outputs
+# The scan outputs only need to settle within a core cycle in this mode, and the shift mode times them against the tester, so they get no output delay.
+set_output_delay {*}$core -max 0 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_output_delay {*}$fabric -max 0 $fabric_scan_outputs
+set_output_delay {*}$fabric -min 0 $fabric_scan_outputs
 
 # Resets
 # rst_n and hresetn are asynchronous and each reaches only reset synchronizers of its own domain, which clear at once and release on their own clock, so they are bounded by one core period and have no hold check.
