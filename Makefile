@@ -1,7 +1,7 @@
 # Wildebeest-NFA implementation
 
 LEVEL ?= nfa_slice
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 export NUM_CORES
 
 # Flow scripts and kits, where the machine sets no location
@@ -41,11 +41,12 @@ BLOCK_SLOW_LIBS := $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block)_sl
 BLOCK_TYP_LIBS := $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block)_typ.lib)
 BLOCK_FAST_LIBS := $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block)_fast.lib)
 BLOCK_VIEWS := $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYP_LIBS) $(BLOCK_FAST_LIBS)
+BLOCK_GDS := $(foreach block,$(BLOCKS),build/$(block)/final.gds)
 
 # Layout scripts of the level
 # The clock tree and routing stages have hooks of their own, which the earlier
 # stages leave out of their stamps.
-CTS_SCRIPTS := $(wildcard $(addprefix flow/$(LEVEL)/,cts.tcl post_cts.tcl))
+CTS_SCRIPTS := $(wildcard flow/$(LEVEL)/cts.tcl) flow/common/post_cts.tcl
 GRT_SCRIPTS := $(wildcard flow/$(LEVEL)/grt.tcl)
 ROUTE_SCRIPTS := $(wildcard flow/$(LEVEL)/route.tcl)
 LEVEL_SCRIPTS := $(filter-out $(CTS_SCRIPTS) $(GRT_SCRIPTS) $(ROUTE_SCRIPTS),$(wildcard flow/$(LEVEL)/*.tcl))
@@ -77,8 +78,8 @@ $(call RUN_SCRIPT,flow/common/write_def.tcl,$(2)_def) ODB_FILE=$(abspath $(BUILD
 mv $(BUILD)/$(2).odb.tmp $(BUILD)/$(2).odb
 endef
 
-.PHONY: all synth floorplan place cts grt route abstract blocks report check check-fails picture clean FORCE
-all: place check $(if $(filter $(LEVEL),$(HARDENED)),abstract)
+.PHONY: all synth floorplan place cts grt route final abstract blocks report check check-fails picture clean FORCE
+all: final check $(if $(filter $(LEVEL),$(HARDENED)),abstract)
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -86,6 +87,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
 abstract: $(BUILD)/abstract/$(LEVEL).lef
 
 # Blocks of this level
@@ -137,6 +139,7 @@ $(BUILD)/place.odb: $(STAMPS)/place
 	$(ORFS) do-place
 	$(ORFS) do-3_6_place_repair_timing
 	$(call save_stage,3_6_place_repair_timing,place,3_place)
+	cp $(RESULTS)/scan_chains.tsv $(BUILD)/scan_chains.tsv
 	$(call RUN_SCRIPT,flow/common/report_timing.tcl,3_7_report) ODB_FILE=$(abspath $(BUILD)/place.odb) \
 	  TIMING_REPORT=$(abspath $(BUILD)/reports/place_timing.txt) > /dev/null
 	@grep -h "^wns\|^tns\|^cells" $(BUILD)/reports/place_timing.txt
@@ -175,7 +178,7 @@ endef
 # Clock tree: the SRAMs' early branch, then timing repair against the built tree
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(BUILD)/place.odb $(BUILD)/place.sdc $(SDC) $(LEVEL_CONFIG) $(ROUTE_CONFIG) $(CTS_SCRIPTS) \
-	  tools/router.mk flow/common/report_layout.tcl flow/common/write_def.tcl --set "tool=$(ROUTER_VERSION)"
+	  tools/router.mk flow/common/write_def.tcl --set "tool=$(ROUTER_VERSION)"
 
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	@echo "== clock tree of $(LEVEL)"
@@ -189,7 +192,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 # Global route, with repair on its parasitics
 $(STAMPS)/grt: $(BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(BUILD)/cts.odb $(BUILD)/cts.sdc $(LEVEL_CONFIG) $(ROUTE_CONFIG) $(GRT_SCRIPTS) \
-	  flow/common/report_layout.tcl flow/common/congestion_picture.tcl flow/common/write_def.tcl \
+	  flow/common/write_def.tcl \
 	  --set "tool=$(ROUTER_VERSION)"
 
 $(BUILD)/grt.odb: $(STAMPS)/grt
@@ -209,7 +212,7 @@ $(BUILD)/grt.odb: $(STAMPS)/grt
 # Detailed route and fill
 $(STAMPS)/route: $(BUILD)/grt.odb FORCE
 	@$(STAMP) $@ $(BUILD)/grt.odb $(BUILD)/grt.sdc $(LEVEL_CONFIG) $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) \
-	  flow/common/report_layout.tcl flow/common/write_def.tcl --set "tool=$(ROUTER_VERSION)"
+	  flow/common/write_def.tcl --set "tool=$(ROUTER_VERSION)"
 
 $(BUILD)/route.odb: $(STAMPS)/route
 	@echo "== detailed route of $(LEVEL)"
@@ -225,18 +228,44 @@ $(BUILD)/route.odb: $(STAMPS)/route
 	@grep -h "DRT-0199" $(ORFS_LOGS)/5_2_route.log | tail -1
 	@echo "drc $$(grep -c "violation type" $(BUILD)/reports/route_drc.rpt) violations in $(BUILD)/reports/route_drc.rpt"
 
+# Fill, final report and merged GDS
+# The router's final report writes the netlist and the extracted parasitics
+# used by the hand-off and by the project's own checks.
+FINAL_VIEWS := def v spef sdc gds
+$(STAMPS)/final: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.odb $(BUILD)/route.sdc $(LEVEL_CONFIG) $(ROUTE_CONFIG) $(BLOCK_GDS) \
+	  --set "tool=$(ROUTER_VERSION)"
+
+$(BUILD)/final.odb: $(STAMPS)/final
+	@echo "== fill and GDS of $(LEVEL)"
+	mkdir -p $(RESULTS) $(BUILD)/reports
+	cp $(BUILD)/route.odb $(RESULTS)/5_route.odb
+	cp $(BUILD)/route.sdc $(RESULTS)/5_route.sdc
+	cp $(BUILD)/scan_chains.tsv $(RESULTS)/scan_chains.tsv
+	$(ORFS_ROUTE) do-finish do-gds ADDITIONAL_GDS="$(abspath $(BLOCK_GDS))"
+	for view in $(FINAL_VIEWS); do cp $(RESULTS)/6_final.$$view $(BUILD)/final.$$view; done
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb.tmp
+	$(call RUN_SCRIPT,flow/common/report_layout.tcl,final_report) ODB_FILE=$(abspath $(BUILD)/final.odb.tmp) \
+	  PARASITICS=extraction SPEF_FILE=$(abspath $(BUILD)/final.spef) LAYOUT_REPORT=$(abspath $(BUILD)/reports/final_timing.txt) > /dev/null
+	mv $(BUILD)/final.odb.tmp $(BUILD)/final.odb
+	@grep -h "^setup_wns_slow\|^hold_wns_fast\|^skew_with\|^cells" $(BUILD)/reports/final_timing.txt
+	@ls -la $(BUILD)/final.gds
+
 # Abstract of a block: its LEF, and Liberty for each corner written in a session of its own
-$(STAMPS)/abstract: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/place.odb $(SDC) flow/common/abstract.tcl --set "tool=$(ROUTER_VERSION)"
+# The views come from the routed block with its extracted parasitics and built
+# clock tree, so that their clock tree paths give the top the block's latency.
+$(STAMPS)/abstract: $(BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/final.odb $(BUILD)/final.spef $(SDC) flow/common/abstract.tcl --set "tool=$(ROUTER_VERSION)"
 
 $(BUILD)/abstract/$(LEVEL).lef: $(STAMPS)/abstract
 	@echo "== abstract of $(LEVEL)"
 	mkdir -p $(BUILD)/abstract
 	for corner in slow typ fast; do \
-	  $(call RUN_SCRIPT,flow/common/abstract.tcl,abstract_$$corner) ODB_FILE=$(abspath $(BUILD)/place.odb) \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(abspath $(BUILD)/abstract) > /dev/null; \
+	  $(call RUN_SCRIPT,flow/common/abstract.tcl,abstract_$$corner) ODB_FILE=$(abspath $(BUILD)/final.odb) \
+	    SPEF_FILE=$(abspath $(BUILD)/final.spef) ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(abspath $(BUILD)/abstract) > /dev/null; \
 	done
 	test -f $(BUILD)/abstract/$(LEVEL)_slow.lib -a -f $(BUILD)/abstract/$(LEVEL)_fast.lib -a -f $@
+	@grep -h -A3 "max_clock_tree_path" $(BUILD)/abstract/$(LEVEL)_slow.lib | grep -m1 values
 
 # Floorplan and scan targets of the placed design
 check: $(BUILD)/place.odb
@@ -257,12 +286,12 @@ check-fails: $(BUILD)/place.odb
 	done
 	@echo "check-fails: the floorplan check failed on the bad design, as it must"
 
-# Layout picture
-picture: $(BUILD)/place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(BUILD)/place.def) PICTURE_FILE=$(abspath $(BUILD)/place.png) \
+# Layout picture of the routed level
+picture: $(BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(BUILD)/final.def) PICTURE_FILE=$(abspath $(BUILD)/final.png) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS) $(abspath $(BLOCK_LEFS))" \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
-	@echo "picture: $(BUILD)/place.png"
+	@echo "picture: $(BUILD)/final.png"
 
 clean:
 	rm -rf $(BUILD)
@@ -287,22 +316,27 @@ ci-mutants: ci-bench-nfa_engine
 	signoff run signoff/nfa_engine.toml --only mutants --out $(CI_DIR)/nfa_engine_mutants
 ci-layout: $(foreach level,$(CI_LEVELS),ci-layout-$(level))
 
-# Lock, design and bench of a level
+# Lock, design, bench and coverage of a level
 define ci_bench
 ci-bench-$(1):
 	@echo "== bench of $(1)"
-	signoff run $(CI_CONFIG_$(1)) --only lock,design,bench --out $(CI_DIR)/$(1)_bench
+	signoff run $(CI_CONFIG_$(1)) --only lock,design,bench,coverage --out $(CI_DIR)/$(1)_bench
 endef
 
-# Layout of a level through placement, its own checks and the early sign-off run
+# Layout of a level through detailed routing, fill and GDS, its own checks and the early sign-off run
+# The slack and router checks are first shown to fail on reports that miss.
 define ci_layout
 ci-layout-$(1):
 	@echo "== layout of $(1)"
 	$(MAKE) --no-print-directory LEVEL=$(1) all
 	$(if $(filter nfa_slice,$(1)),$(MAKE) --no-print-directory LEVEL=$(1) check-fails)
-	python3 flow/common/check_slack.py build/$(1)/reports/place_timing.txt $(1) signoff/pending
-	if python3 flow/common/check_slack.py tests/cases/place_timing_negative.txt $(1) /dev/null; then \
-	  echo "ci: the slack check passed a negative slack"; exit 1; fi
+	for report in place_timing_negative.txt route_timing_negative.txt; do \
+	  if python3 flow/common/check_layout.py tests/cases/$$$$report $(1) /dev/null; then \
+	    echo "ci: the layout check passed tests/cases/$$$$report"; exit 1; fi; \
+	done
+	python3 flow/common/check_layout.py build/$(1)/reports/place_timing.txt $(1) signoff/pending
+	python3 flow/common/check_layout.py build/$(1)/reports/final_timing.txt $(1) signoff/pending \
+	  build/$(1)/reports/route_drc.rpt
 	signoff run $(CI_CONFIG_$(1)) --early build/$(1)/place.def --out $(CI_DIR)/$(1)_early
 endef
 

@@ -10,12 +10,12 @@ read_db $::env(ODB_FILE)
 
 # Read the constraints without port drivers, which would go into every arc
 set ::timing_views 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-if {[info exists ::env(ABSTRACT_PROPAGATED)] && $::env(ABSTRACT_PROPAGATED)} {
-  set_propagated_clock [all_clocks]
-}
+
+# Time the routed block on its extracted wires and built tree
+read_spef $::env(SPEF_FILE)
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set name [[ord::get_db_block] getName]

@@ -47,13 +47,26 @@ proc figure {name value unit {note {}}} {
   puts $out $line
 }
 
-# Split the clock pins into registers and SRAMs
+# Split the core clock's pins into registers, SRAMs and hardened blocks
 set srams [get_cells -filter "is_memory"]
 set sram_clocks [get_pins -of_objects $srams -filter "is_register_clock"]
 set sram_names [lmap pin $sram_clocks {get_full_name $pin}]
+set block_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $block_masters && ![string match fakeram* [$master getName]]} {
+    lappend block_masters [$master getName]
+  }
+}
 set register_clocks {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
-  if {[get_full_name $pin] ni $sram_names} {
+set block_clocks {}
+foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks clk]] {
+  if {[get_full_name $pin] in $sram_names} {
+    continue
+  }
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $block_masters} {
+    lappend block_clocks $pin
+  } else {
     lappend register_clocks $pin
   }
 }
@@ -111,6 +124,9 @@ foreach corner {slow fast} {
     figure "sram_latency_max_$corner" $sram_high ps
     figure "sram_offset_$corner" [expr {[mean $registers] - [mean $memories]}] ps "register mean less SRAM mean"
     figure "skew_with_srams_$corner" [expr {max($high, $sram_high) - min($low, $sram_low)}] ps
+  }
+  foreach pin $block_clocks {
+    figure "block_pin_latency_$corner" [latency $pin $corner] ps [get_full_name $pin]
   }
 }
 
@@ -181,6 +197,32 @@ figure clock_buffers [dict get $counts clock] ""
 figure hold_buffers [dict get $counts hold] ""
 figure slvt_share [expr {100.0 * [dict get $counts SL] / [dict get $counts cells]}] %
 figure utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}] %
+
+# Count signal nets without wires and supply pins without a net
+if {$::env(PARASITICS) eq "extraction"} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  figure unrouted_nets $unrouted ""
+  set open_supplies 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open_supplies
+      }
+    }
+  }
+  figure unconnected_supply_pins $open_supplies ""
+}
 close $out
 
 # Worst paths, each endpoint once

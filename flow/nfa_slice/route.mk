@@ -10,7 +10,7 @@ export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BU
 export CTS_MAX_SKEW = 100
 export SRAM_CLOCK_OFFSET = 70
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts.tcl
-export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE = $(SDC_FILE)
 

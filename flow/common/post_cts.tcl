@@ -1,4 +1,4 @@
-# Slice timing repair after the clock tree
+# Timing repair after the clock tree
 
 # Time the ports against the tree's mean arrival
 set ::clock_tree_built 1

@@ -1,0 +1,21 @@
+# Engine clock tree set-up
+
+# Price clock wires on M5
+set_wire_rc -clock -layer M5
+
+# Build the trees from LVT buffers
+set_cts_config -buf_list $::env(CTS_BUFFERS)
+
+# Clock the SRAMs ahead of their registers
+set srams [get_cells -filter "ref_name =~ fakeram*"]
+set sram_clocks [get_pins -of_objects $srams -filter "is_register_clock"]
+if {[llength $sram_clocks] != [llength $srams] || [llength $srams] == 0} {
+  utl::error FLW 931 "Found [llength $sram_clocks] clock pins on [llength $srams] SRAMs"
+}
+set_clock_latency -$::env(SRAM_CLOCK_OFFSET) $sram_clocks
+puts "Clock tree: [llength $sram_clocks] SRAM clock pins $::env(SRAM_CLOCK_OFFSET) ps ahead of the registers"
+
+# Report the slices' insertion delay, which the trunk is balanced to
+foreach slice [get_cells -filter "ref_name == nfa_slice"] {
+  puts "Clock tree: [get_full_name $slice] clock pin is a sink with the slice's clock tree path from its view"
+}

@@ -1,0 +1,31 @@
+# Engine top level, clock tree and routing
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree
+# The slices' views carry their clock tree paths, which the tree builder takes
+# as the insertion delay of each slice clock pin, so the trunk reaches the slice
+# pins that much ahead of the spine's registers. The SRAMs get the slice's
+# early branch for the same 50 ps input hold.
+export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 60
+export SRAM_CLOCK_OFFSET = 70
+export SRAM_CELLS = fakeram_256x64 fakeram7_64x28
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE = $(SDC_FILE)
+
+# Timing repair after the tree and at global route
+# Hold inside a slice reads a few picoseconds worse flat than alone, which the
+# top's own margin does not cover, so the slice keeps the same 10 ps.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+
+# Final report and GDS
+# The slices' GDS is merged in by the flow; their SRAMs have empty views.
+export SKIP_REPORT_METRICS = 1
