@@ -296,6 +296,9 @@ picture: $(BUILD)/final.odb
 clean:
 	rm -rf $(BUILD)
 
+# The project's own checks of the laid-out levels
+include checks/scan_flush.mk
+
 # Continuous integration
 # The README's test command. Function and layout run side by side, and the top's layout waits for the slice's.
 CI_DIR := build/ci
