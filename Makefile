@@ -298,6 +298,8 @@ clean:
 
 # The project's own checks of the laid-out levels
 include checks/scan_flush.mk
+include checks/four_state.mk
+include checks/activity.mk
 
 # Continuous integration
 # The README's test command. Function and layout run side by side, and the top's layout waits for the slice's.

@@ -17,6 +17,8 @@ module nfa_engine_tb;
   localparam int RESET_EDGES = 16;
   localparam int RATE_SLACK = 16;
   localparam int SWITCH_LENGTHS [2] = '{64, 128};
+  localparam int IDLE_SETTLE = 100;
+  localparam int IDLE_CYCLES = 20000;
 
   // Clocks and resets
   real period_ns = 0.694;
@@ -1888,6 +1890,42 @@ module nfa_engine_tb;
     wait_idle();
   endtask
 
+  // Loaded and enabled, then no traffic and no accesses, for the idle power
+  task automatic test_idle();
+    nfa_pattern_set set;
+    longint beats_before;
+    longint events_before;
+    realtime quiet_start;
+    bit event_seen;
+    limit_ns = 100000.0;
+
+    step = "idle: load";
+    note("idle: loading the tables of every slice");
+    set = workload_patterns();
+    load(set);
+    set_enable(1'b1);
+    wait_cycles(IDLE_SETTLE);
+
+    // Hold every input still and watch the match stream
+    step = "idle: quiet";
+    note($sformatf("idle: %0d cycles without traffic or accesses", IDLE_CYCLES));
+    beats_before = board.beats_taken;
+    events_before = board.events_taken;
+    event_seen = 1'b0;
+    quiet_start = $realtime;
+    repeat (IDLE_CYCLES) begin
+      @(posedge clk);
+      if (m_tvalid && !event_seen) begin
+        fail($sformatf("idle: m_axis_tvalid high with no traffic (%s)", event_text(m_tdata)));
+        event_seen = 1'b1;
+      end
+    end
+    if (board.beats_taken != beats_before || board.events_taken != events_before)
+      fail($sformatf("idle: %0d beats and %0d events taken with no traffic", board.beats_taken - beats_before,
+                     board.events_taken - events_before));
+    note($sformatf("idle: quiet from %.3f ns to %.3f ns", quiet_start, $realtime));
+  endtask
+
   // Random patterns, traffic, reloads and control
   function automatic nfa_pattern_set random_patterns(ref string needles [$]);
     nfa_pattern_set set;
@@ -2165,6 +2203,7 @@ module nfa_engine_tb;
       "reset_minimum": test_reset_minimum();
       "reset_sweep": test_reset_sweep();
       "random": test_random();
+      "idle": test_idle();
       default: fail($sformatf("no test named %s", test));
     endcase
 
