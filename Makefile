@@ -11,6 +11,7 @@ export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
 include tools/router.mk
+include tools/equiv.mk
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
@@ -328,7 +329,8 @@ ci-bench-$(1):
 	signoff run $(CI_CONFIG_$(1)) --only lock,design,bench,coverage --out $(CI_DIR)/$(1)_bench
 endef
 
-# Layout of a level through detailed routing, fill and GDS, its own checks and the early sign-off run
+# Layout of a level through detailed routing, fill and GDS, its own checks, the early sign-off run
+# and the equivalence of its final netlist with the RTL
 # The slack and router checks are first shown to fail on reports that miss.
 define ci_layout
 ci-layout-$(1):
@@ -343,6 +345,8 @@ ci-layout-$(1):
 	python3 flow/common/check_layout.py build/$(1)/reports/final_timing.txt $(1) signoff/pending \
 	  build/$(1)/reports/route_drc.rpt
 	signoff run $(CI_CONFIG_$(1)) --early build/$(1)/place.def --out $(CI_DIR)/$(1)_early
+	$(MAKE) --no-print-directory equiv-$(1)
+	$(MAKE) --no-print-directory equiv-fails-$(1)
 endef
 
 $(foreach level,$(CI_LEVELS),$(eval $(call ci_bench,$(level))))
