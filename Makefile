@@ -301,6 +301,7 @@ clean:
 include checks/scan_flush.mk
 include checks/four_state.mk
 include checks/activity.mk
+include checks/physical.mk
 
 # Continuous integration
 # The README's test command. Function and layout run side by side, and the top's layout waits for the slice's.
