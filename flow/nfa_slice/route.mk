@@ -5,10 +5,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Clock tree
 # The SRAM clock pins run ahead of the registers that drive them, so that the
 # SRAMs' 50 ps input hold is met by the tree. The offset is set for the slow
-# corner, where the tree is built, and sized for hold at the fast corner.
+# corner, where the tree is built, and sized for hold at the fast corner. At
+# 70 ps the routed slice kept 25 ps of SRAM input hold at FF, but the SRAMs'
+# early branch then took the engine's flat skew to 120.8 ps at SS, so 55 ps
+# trades some of that hold margin for skew.
 export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW = 100
-export SRAM_CLOCK_OFFSET = 70
+export SRAM_CLOCK_OFFSET = 55
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
