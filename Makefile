@@ -20,6 +20,7 @@ SHELL := /bin/bash
 
 # Levels
 # The top places hardened copies of the slice, so its stages need the slice's abstract.
+# BLOCK_BUILD_<block> points the top at another build folder of a block.
 LEVELS := nfa_slice nfa_engine
 BLOCKS_nfa_engine := nfa_slice
 HARDENED := $(sort $(foreach level,$(LEVELS),$(BLOCKS_$(level))))
@@ -37,12 +38,13 @@ SYNTH_VT ?= RVT LVT
 BLOCKS := $(BLOCKS_$(LEVEL))
 MACRO_LEFS := $(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS := $(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-BLOCK_LEFS := $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block).lef)
-BLOCK_SLOW_LIBS := $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block)_slow.lib)
-BLOCK_TYP_LIBS := $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block)_typ.lib)
-BLOCK_FAST_LIBS := $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block)_fast.lib)
+block_build = $(or $(BLOCK_BUILD_$(1)),build/$(1))
+BLOCK_LEFS := $(foreach block,$(BLOCKS),$(call block_build,$(block))/abstract/$(block).lef)
+BLOCK_SLOW_LIBS := $(foreach block,$(BLOCKS),$(call block_build,$(block))/abstract/$(block)_slow.lib)
+BLOCK_TYP_LIBS := $(foreach block,$(BLOCKS),$(call block_build,$(block))/abstract/$(block)_typ.lib)
+BLOCK_FAST_LIBS := $(foreach block,$(BLOCKS),$(call block_build,$(block))/abstract/$(block)_fast.lib)
 BLOCK_VIEWS := $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_TYP_LIBS) $(BLOCK_FAST_LIBS)
-BLOCK_GDS := $(foreach block,$(BLOCKS),build/$(block)/final.gds)
+BLOCK_GDS := $(foreach block,$(BLOCKS),$(call block_build,$(block))/final.gds)
 
 # Layout scripts of the level
 # The clock tree and routing stages have hooks of their own, which the earlier
@@ -93,7 +95,7 @@ abstract: $(BUILD)/abstract/$(LEVEL).lef
 
 # Blocks of this level
 blocks:
-	@for block in $(BLOCKS); do $(MAKE) --no-print-directory LEVEL=$$block BUILD=build/$$block abstract; done
+	@$(foreach block,$(BLOCKS),$(MAKE) --no-print-directory LEVEL=$(block) BUILD=$(call block_build,$(block)) abstract;)
 
 # Synthesis
 $(STAMPS)/synth: FORCE blocks
@@ -302,6 +304,38 @@ include checks/scan_flush.mk
 include checks/four_state.mk
 include checks/activity.mk
 include checks/physical.mk
+
+# Sign-off
+# Rebuilds both levels to GDS, runs the sign-off command on the slice and then
+# on the top, and then the project's own checks. Every step runs, and the
+# target fails at the end if a step failed or a check missed outside the
+# pending list.
+SIGNOFF_STEPS := \
+  "$(MAKE) --no-print-directory LEVEL=nfa_slice all" \
+  "$(MAKE) --no-print-directory LEVEL=nfa_engine all" \
+  "signoff run signoff/nfa_slice.toml" \
+  "signoff run signoff/nfa_engine.toml" \
+  "$(MAKE) --no-print-directory four-state" \
+  "$(MAKE) --no-print-directory four-state-fails" \
+  "$(MAKE) --no-print-directory LEVEL=nfa_slice scan-flush" \
+  "$(MAKE) --no-print-directory LEVEL=nfa_engine scan-flush" \
+  "$(MAKE) --no-print-directory LEVEL=nfa_slice scan-flush-fails" \
+  "$(MAKE) --no-print-directory activity" \
+  "$(MAKE) --no-print-directory activity-fails" \
+  "$(MAKE) --no-print-directory checks-nfa_slice" \
+  "$(MAKE) --no-print-directory checks-nfa_engine" \
+  "$(MAKE) --no-print-directory checks-fails-nfa_slice" \
+  "$(MAKE) --no-print-directory checks-fails-nfa_engine"
+
+.PHONY: signoff
+signoff:
+	@rm -f build/checks/nfa_*.txt
+	@failed=(); \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  eval "$$step" || failed+=("$$step"); \
+	done; \
+	python3 flow/common/signoff_summary.py build/checks signoff/pending "$${failed[@]}"
 
 # Continuous integration
 # The README's test command. Function and layout run side by side, and the top's layout waits for the slice's.

@@ -8,7 +8,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # pins that much ahead of the spine's registers. The SRAMs get the slice's
 # early branch for the same 50 ps input hold.
 export CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_MAX_SKEW = 60
+# The builder counts the slices' insertion into its skew. At 60 ps it left the
+# east slices 16 ps later than the west ones and the slices' registers about
+# 20 ps after the spine's mean, which moved the flat port reference.
+export CTS_MAX_SKEW = 25
 export SRAM_CLOCK_OFFSET = 70
 export SRAM_CELLS = fakeram_256x64 fakeram7_64x28
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts.tcl
