@@ -286,6 +286,12 @@ positions share one stripe, so only the two neighbor bits cross between
 stripes. The slice pins are in the middle third of the spine-facing edge,
 and its clock pin is at that edge's centre.
 
+.. figure:: images/nfa_slice_final.png
+   :width: 100%
+
+   The routed slice of run ``slice-route-11``, spine-facing edge at the
+   bottom, supply straps left out.
+
 The top stands the slices in a 2x2 grid, the north pair in R0 and the south
 pair in MX, so that every slice's pins face the spine. The spine runs west
 to east between the rows. It holds the segment buffer at the west end next to
@@ -293,6 +299,13 @@ the ingress pins, then the normalizer and flow table, the AHB-Lite slave and
 crossing at the centre under the north channel, and the merge unit and match
 queue at the east end next to the match pins. The channel between the two
 north slices, and the one between the two south slices, is 12 um.
+
+.. figure:: images/nfa_engine_final.png
+   :width: 100%
+
+   The routed top of run ``top-route-3``, with the slices as their
+   abstracts, ingress on the west edge, match events on the east and
+   AHB-Lite on the north.
 
 The requirements ask for a top of about 2:1. With near-square slices in a
 2x2 grid, 2:1 would need a north-south spine about 480 um wide, about
@@ -309,12 +322,21 @@ top adds M7 straps over everything, joined to the slices' M6 pins, and its
 supply pins are the M7 straps. Signals stay on M1 to M6 in a slice and M1 to
 M7 at the top.
 
-At the top, ``clk`` enters on the west edge at the spine and runs on a
-designed trunk to the die centre, where four equal branches reach the slices'
-clock pins, and the spine's own registers are balanced to the slices'
-latency. Each slice has a root clock gate at its clock pin. The SRAMs' 50 ps
-input hold is met by clocking the macro pins on their own branch, ahead of
-the registers that drive them, with the offset sized at the fast corner.
+At the top, ``clk`` enters on the west edge on the spine's centre line, and
+each slice's clock pin lies at the middle of its spine-facing edge, so all
+four pins are reached along the spine. Each slice's view carries its clock
+tree path (about 405 ps at SS to its latest register, and 285 ps to its
+SRAMs), and the top's tree builder takes that as the insertion delay of the
+slice pin. The trunk therefore reaches the slice pins about 400 ps ahead of
+the spine's own registers, whose branches wait for the slices. The builder's
+own trunk is used, because a trunk of placed buffers down the spine gave more
+skew and slower clock edges (run ``top-route-2`` in ``runs/``). Each slice
+has a root clock gate at its clock pin. The SRAMs' 50 ps input hold is met by
+clocking the macro pins on their own branch, ahead of the registers that
+drive them, with the offset sized at the fast corner: 55 ps at SS in a slice
+and 70 ps at the top. The skew target of 120 ps is held flat, over every
+register and SRAM clock pin of the core clock in the top and in the four
+slices, by a check of the project's own.
 
 Sizes and margins
 -----------------

@@ -364,7 +364,12 @@ accept bits or more text on each group.
      - open, needs a flow whose record is read back after many other flows'
        writes with large offsets
    * - ``nfa_flow_table``: forward compare inverted (control)
-     - open
+     - open. The forward path (lines 138 and 139 of ``nfa_flow_table``) is
+       never taken in any run or in 24 more random seeds, because ``pending``
+       is high only in the cycle after a write-back, and a write-back always
+       comes with a consume, which clears ``wanted``. No port can then show
+       the mutant. This is reasoned from the RTL and seen in simulation, not
+       proved.
    * - ``nfa_slice_vector``: high restore half of slice 3 group 4 stuck
        (control)
      - open, random tables reach it by chance only
@@ -374,6 +379,63 @@ accept bits or more text on each group.
    * - ``nfa_slice_group``: ``decide_switch`` of slice 2 group 0 inverted
        (control)
      - open
+
+Coverage
+--------
+
+The sign-off command's coverage check runs all twelve runs on the RTL. On
+the RTL of the first routed pass it gave 99.4% of lines (1,186 of 1,193) and
+99.3% of branches (532 of 536), against 90%. The lines not reached are the
+flow table's forward path (see the mutants above), the else arm of a save
+that waits while the restore reads its low half in ``nfa_slice_context``,
+which no run reaches and which is probably unreachable, and the ``default``
+item of the table address decode in ``nfa_core_regs``, which a table access
+at offsets 0x500 to 0x7FF of a slice would reach and which the tables run
+does not make.
+
+Checks beyond the bench
+-----------------------
+
+These run under ``make signoff`` and each is shown to fail on a bad input
+kept in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Target
+     - What it checks
+     - Bad input
+   * - ``make four-state``
+     - The engine RTL in four states from unknown registers. Both resets
+       are held for their minimum length, then 500 idle cycles, an ``ID``
+       read, a table load and five segments (one empty) with
+       ``m_axis_tready`` dropped for 25 cycles. ``s_axis_tready``,
+       ``m_axis_tvalid``, ``ahb_readyout``, ``ahb_resp`` and ``scan_out`` must
+       be known at every edge of their clock after the resets, and the data
+       outputs while they are valid (3,507 core and 1,944 fabric checks).
+     - the merge unit's ``out_valid`` without its reset
+       (``four-state-fails``)
+   * - ``make LEVEL=<level> scan-flush``
+     - Every chain of the level's final netlist, shifted from an unknown
+       state with ``scan_en`` high and the kit's cell models, returns its
+       random input delayed by its length and inverted at every stage. The
+       chains are also traced in the netlist against the stitcher's order.
+       At the top the slices' netlists are loaded, so all 36 chains run.
+     - two scan inputs of chain 0 swapped (``scan-flush-fails``)
+   * - ``make activity``
+     - The idle run (``+test=idle``: the workload's tables loaded, the engine
+       enabled, 20,000 cycles with no traffic and no access, failing on any
+       beat or event) and the workload run, each written as SAIF over its
+       steady window for the idle power check.
+     - a SAIF file of the wrong length, scope and names
+       (``activity-fails``)
+
+``+test=idle`` is not among the sign-off command's runs, which are the
+twelve above. The scan flush does not see the one clock gate in each slice
+that clocks only SRAMs, and the six reset synchronizer flops at the top,
+which have an asynchronous reset and no scan twin, are on no chain. The
+flush runs without delays, so it does not check hold on the scan hops.
 
 Limits of the bench
 -------------------

@@ -138,3 +138,63 @@ record says otherwise. Hold is before hold repair.
      -
      -
      - ``bench.rst``
+   * - ``slice-route-9``
+     - slice
+     - GDS
+     - +30.2 (extracted)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 14,408
+     - ``slice-route.rst``
+   * - ``top-route-1``
+     - top
+     - GDS
+     - -109.1 (extracted)
+     - -2,420.3
+     - +9.7 (FF)
+     - 0
+     - 0
+     -
+     - ``top-route.rst``
+   * - ``top-route-2``
+     - top
+     - GDS
+     - +4.0 (extracted)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 2,214
+     - ``top-route.rst``
+   * - ``slice-route-10``
+     - slice
+     - global route
+     - +4.0
+     - 0
+     - +10.2 (FF)
+     - 4
+     -
+     -
+     - ``slice-route.rst``
+   * - ``slice-route-11``
+     - slice
+     - GDS
+     - +20.7 (extracted)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 14,416
+     - ``slice-route.rst``
+   * - ``top-route-3``
+     - top
+     - GDS
+     - +25.1 (extracted)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 2,307
+     - ``top-route.rst``

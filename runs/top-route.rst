@@ -1,0 +1,105 @@
+Top clock tree and routing
+==========================
+
+These runs took the top from the routed slice's views through the clock tree,
+global and detailed routing, fill and the merged GDS (``make LEVEL=nfa_engine
+all`` at eight threads). The slice's views now carry its clock tree path, so
+the tree builder takes each slice clock pin as a sink with about 405 ps of
+insertion at SS and clocks it that much ahead of the spine's registers.
+
+``top-route-1`` placed the top with ideal clocks, where the slice's insertion
+showed up in every arc out of a slice. The functional bound on the scan
+outputs, a ``set_max_delay`` from the launching edge that ignores clock
+latency, still counted that insertion inside the slice's view, so every slice
+chain's output missed by up to 216 ps at placement and still by 109 ps after
+routing (37 endpoints). The bound was replaced by an output delay of 0 from
+the domain's mean clock arrival, as the other ports have.
+
+Timed again with that change, ``top-route-1`` showed a second cause. After
+the tree the spine's registers sit at about 640 ps, and its clock gates about
+120 ps earlier. Three gate enables came from ``m_axis_tready`` and failed
+their gating check at SS::
+
+  u_core_regs.u_gate_events.u_cell/ENA (ICGx8DC_ASAP7_75t_L)  1148.85 1231.49  -82.65 (VIOLATED)
+  u_merge.u_gate_spare.u_cell/ENA (ICGx8DC_ASAP7_75t_SL)      1084.72 1138.52  -53.80 (VIOLATED)
+  u_merge.u_gate_out.u_cell/ENA (ICGx8DC_ASAP7_75t_SL)        1092.68 1127.73  -35.05 (VIOLATED)
+
+The RTL now registers the handshake ahead of the events counter, and the
+merge unit's output and spare gates open without ``m_axis_tready`` (the
+output register keeps its word unless it loads). ``top-route-2`` ran the
+flow from synthesis with both changes. The extracted figures of the final
+layout, from ``build/nfa_engine/reports/final_timing.txt``::
+
+  latency_mean_slow                 641.5 ps
+  skew_registers_slow                42.2 ps
+  skew_with_srams_slow               82.0 ps
+  block_pin_latency_slow            261.4 ps  (u_slice0/clk)
+  block_pin_latency_slow            276.8 ps  (u_slice1/clk)
+  setup_wns_slow                      4.0 ps
+  hold_wns_fast                       5.9 ps
+  cells                           14540.0   (standard cells, taps and fill left out)
+  hold_buffers                     2068.0
+  slvt_share                         25.1 %
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Overflow
+     - Router DRC
+   * - ``top-route-1``
+     - first pass, scan outputs bounded from the launching edge
+     - -109.1 (37 endpoints)
+     - +9.7
+     - 0
+     - 0
+   * - ``top-route-2``
+     - scan output delay, ready kept out of gate enables
+     - +4.0
+     - +5.9
+     - 0
+     - 0
+   * - ``top-route-3``
+     - slices of ``slice-route-11``, tree skew 25 ps
+     - +25.1
+     - +7.9
+     - 0
+     - 0
+
+A scripted trunk was tried on the placed top of ``top-route-2``: three
+``BUFx16f`` cells on the spine's centre line, 109 um apart from the west
+clock pin to the die centre, with every sink of ``clk`` moved to the last
+one before the tree was built. The builder kept the trunk and built below
+it, but the tree's skew rose from 47.0 to 73.6 ps and the worst clock slew
+at a register from 38.6 to 72.8 ps, so the builder's own trunk is kept. It
+starts at the same west pin on the spine's centre line, and the slices'
+clock pins sit at the middle of their spine-facing edges.
+
+The spine's tree is 7 to 25 cells deep, because it waits for the slices'
+insertion. The top's own figures leave out the slices' registers. Their
+flat skew and flat timing are measured by the project's own checks. The
+top's setup margin of 4 ps leaves little toward the 0.666 ns revision, and
+its SLVT share (25.1%) is the highest of the two levels.
+
+The project's flat checks on ``top-route-2`` (with the slices of
+``slice-route-9``) missed twice. Flat skew was 120.8 ps at SS, from an SRAM
+clock pin of ``u_slice2`` at 556.0 ps to a register of ``u_slice3`` at
+676.8 ps. Flat setup was -6.6 ps from ``m_axis_tready``, because the mean
+clock arrival that the port budgets count from takes in the slices' 93,000
+registers, which lay about 20 ps after the spine's. The east slices' clock
+pins were 16 ps later than the west ones. ``top-route-3`` holds the top's
+tree to 25 ps of skew with the slices' insertion counted, in place of 60 ps,
+on the slices of ``slice-route-11``. From the project's checks
+(``make checks-nfa_engine``)::
+
+  flat_setup 17.101ps PASS
+  flat_hold 8.203ps PASS
+  flat_skew 99.840ps PASS
+  slvt_share 28.417% PASS
+
+The slice pins now arrive at 231 to 250 ps at SS, still 18 ps apart from
+west to east. The top's SLVT share rose to 28.4%, close to the 32% limit.
+
