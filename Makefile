@@ -82,7 +82,7 @@ mv $(BUILD)/$(2).odb.tmp $(BUILD)/$(2).odb
 endef
 
 .PHONY: all synth floorplan place cts grt route final abstract blocks report check check-fails picture clean FORCE
-all: final check $(if $(filter $(LEVEL),$(HARDENED)),abstract)
+all: final check abstract
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan.odb

@@ -15,6 +15,7 @@ MACRO_LIBS ?= $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NL
 BLOCK_LEFS ?= $(PROJECT_DIR)/build/nfa_slice/abstract/nfa_slice.lef
 BLOCK_SLOW_LIBS ?= $(PROJECT_DIR)/build/nfa_slice/abstract/nfa_slice_slow.lib
 BLOCK_FAST_LIBS ?= $(PROJECT_DIR)/build/nfa_slice/abstract/nfa_slice_fast.lib
+BLOCK_TYP_LIBS ?= $(PROJECT_DIR)/build/nfa_slice/abstract/nfa_slice_typ.lib
 
 # Libraries
 # Repair may swap cells on the spine's long paths to SLVT, which the placed timing report counts against the 32% budget.
@@ -25,6 +26,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS) $(BLOCK_LEFS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_TYP_LIBS)
 
 # Cells that repair may not use
 # DFFHQx4 and DFFLQx4 have no scan twin. The platform sets its own list later, so this one overrides it.
