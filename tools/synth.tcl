@@ -29,7 +29,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Gate enabled registers with the kit's clock gate
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+# SYNTH_UNGATED names registers whose enable arrives late from a port, and
+# whose gate's early clock would leave it too little time; they keep their
+# multiplexers.
+set ungated [expr {[info exists ::env(SYNTH_UNGATED)] ? $::env(SYNTH_UNGATED) : {}}]
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 {*}[expr {[llength $ungated] ? [list -except $ungated] : {}}]
 
 # Leave the clock tree's depth out of the port paths
 # Port delays count from the mean clock arrival at the registers, not from the clock pin.
