@@ -35,6 +35,12 @@ DESIGN_JSON := $(firstword $(wildcard designs/$(LEVEL).json) design.json)
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SYNTH_VT ?= RVT LVT
 
+# Registers that synthesis must not clock-gate
+# The merge unit's output word loads on m_axis_tready, which arrives 300 ps
+# into the cycle, too late for a gate clocked ahead of the spine's registers.
+SYNTH_UNGATED_nfa_engine := u_merge.out_data*
+SYNTH_UNGATED := $(SYNTH_UNGATED_$(LEVEL))
+
 BLOCKS := $(BLOCKS_$(LEVEL))
 MACRO_LEFS := $(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS := $(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -100,13 +106,14 @@ blocks:
 # Synthesis
 $(STAMPS)/synth: FORCE blocks
 	@$(STAMP) $@ $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(MACRO_LIBS) $(BLOCK_SLOW_LIBS) \
-	  --set "top=$(LEVEL)" --set "vt=$(SYNTH_VT)" --set "blocks=$(BLOCKS)" --set "tool=$(SYNTH_VERSION)"
+	  --set "top=$(LEVEL)" --set "vt=$(SYNTH_VT)" --set "blocks=$(BLOCKS)" --set "ungated=$(SYNTH_UNGATED)" \
+	  --set "tool=$(SYNTH_VERSION)"
 
 $(BUILD)/synth/synth.v: $(STAMPS)/synth
 	@echo "== synthesis of $(LEVEL)"
 	@mkdir -p $(BUILD)/synth
 	SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(abspath $(BUILD)/synth) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SYNTH_VT="$(SYNTH_VT)" SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC) \
+	SYNTH_VT="$(SYNTH_VT)" SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC) SYNTH_UNGATED="$(SYNTH_UNGATED)" \
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(BLOCK_SLOW_LIBS)" SYNTH_BLACKBOXES="$(BLOCKS)" \
 	  $(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@grep -h "^Synthesis:" $(BUILD)/synth/synth.log
