@@ -74,10 +74,10 @@ set_input_delay {*}$core -min 0 $core_scan_inputs
 set_input_delay {*}$fabric -max 50 $fabric_scan_inputs
 set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
 
-# The scan outputs only need to settle within a core cycle in this mode, and the shift mode times them against the tester, so they get no output delay.
-set_output_delay {*}$core -max 0 $core_scan_outputs
+# The scan outputs only need to settle within the cycle in this mode, and the shift mode times them against the tester, so they get a token output delay of 20 ps.
+set_output_delay {*}$core -max 20 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_output_delay {*}$fabric -max 0 $fabric_scan_outputs
+set_output_delay {*}$fabric -max 20 $fabric_scan_outputs
 set_output_delay {*}$fabric -min 0 $fabric_scan_outputs
 
 # Resets

@@ -17,12 +17,12 @@ name = "shift"
 sdc = ["constraints/nfa_engine.shift.sdc"]
 
 # Ports without a budget in the functional mode
-# Clocks, resets and scan ports only need their driver and load here. Scan inputs carry no functional data, so their token budget of 50 ps only keeps every endpoint constrained, and scan outputs only settle within the cycle, with no output delay.
+# Clocks, resets and scan ports only need their driver and load here. Scan inputs carry no functional data, so their token budget of 50 ps only keeps every endpoint constrained, and scan outputs get a token output delay of 20 ps.
 [[timing.port]]
 name = ["clk", "hclk", "rst_n", "hresetn", "scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.05]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.02]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

@@ -67,6 +67,9 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+# Keep the port buffers through repair, whose buffer removal once took the
+# input buffer off hresetn and left the port with none.
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/keep_port_buffers.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 
 # Floorplan check

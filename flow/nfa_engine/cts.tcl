@@ -15,7 +15,10 @@ if {[llength $sram_clocks] != [llength $srams] || [llength $srams] == 0} {
 set_clock_latency -$::env(SRAM_CLOCK_OFFSET) $sram_clocks
 puts "Clock tree: [llength $sram_clocks] SRAM clock pins $::env(SRAM_CLOCK_OFFSET) ps ahead of the registers"
 
-# Report the slices' insertion delay, which the trunk is balanced to
-foreach slice [get_cells -filter "ref_name == nfa_slice"] {
-  puts "Clock tree: [get_full_name $slice] clock pin is a sink with the slice's clock tree path from its view"
+# Advance the slices' clock pins beyond their views' insertion
+set slice_clocks [get_pins -of_objects [get_cells -filter "ref_name == nfa_slice"] -filter "name == clk"]
+if {[llength $slice_clocks] != 4} {
+  utl::error FLW 932 "Found [llength $slice_clocks] slice clock pins"
 }
+set_clock_latency -$::env(SLICE_CLOCK_ADVANCE) $slice_clocks
+puts "Clock tree: [llength $slice_clocks] slice clock pins $::env(SLICE_CLOCK_ADVANCE) ps ahead of their views' insertion"
