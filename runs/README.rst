@@ -198,3 +198,73 @@ record says otherwise. Hold is before hold repair.
      - 0
      - 2,307
      - ``top-route.rst``
+   * - ``top-route-4``
+     - top
+     - GDS
+     - +9.8 (extracted)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     -
+     - ``top-route.rst``
+   * - ``top-route-5``
+     - top
+     - GDS
+     - +0.9 (extracted)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     -
+     - ``top-route.rst``
+   * - ``top-route-6``
+     - top
+     - GDS
+     - +3.3 (extracted)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     -
+     - ``top-route.rst``
+   * - ``top-route-7``
+     - top
+     - clock tree
+     - -44.3
+     -
+     -
+     -
+     -
+     -
+     - ``top-route.rst``
+   * - ``top-route-8``
+     - top
+     - GDS
+     - -12.6 (extracted)
+     - not kept
+     - +6.5 (FF)
+     - 0
+     - 0
+     -
+     - ``top-route.rst``
+   * - ``top-route-9``
+     - top
+     - GDS
+     - +9.0 (extracted)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     -
+     - ``top-route.rst``
+   * - ``top-route-10``
+     - top
+     - GDS
+     - +16.0 (extracted)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 2,348
+     - ``top-route.rst``

@@ -68,6 +68,42 @@ layout, from ``build/nfa_engine/reports/final_timing.txt``::
      - +7.9
      - 0
      - 0
+   * - ``top-route-4``
+     - scan outputs get 20 ps of output delay
+     - +9.8
+     - +5.3
+     - 0
+     - 0
+   * - ``top-route-5``
+     - merge output word ungated, SRAMs 50 ps, slices 20 ps early
+     - +0.9
+     - +5.9
+     - 0
+     - 0
+   * - ``top-route-6``
+     - the platform's weak cells barred from repair
+     - +3.3
+     - +3.9
+     - 0
+     - 0
+   * - ``top-route-8``
+     - weak cells barred, port buffers kept
+     - -12.6
+     - +6.5
+     - 0
+     - 0
+   * - ``top-route-9``
+     - as 8, with copies of clock gates
+     - +9.0
+     - +9.7
+     - 0
+     - 0
+   * - ``top-route-10``
+     - weak cells allowed, port buffers kept
+     - +16.0
+     - +9.6
+     - 0
+     - 0
 
 A scripted trunk was tried on the placed top of ``top-route-2``: three
 ``BUFx16f`` cells on the spine's centre line, 109 um apart from the west
@@ -102,4 +138,60 @@ on the slices of ``slice-route-11``. From the project's checks
 
 The slice pins now arrive at 231 to 250 ps at SS, still 18 ps apart from
 west to east. The top's SLVT share rose to 28.4%, close to the 32% limit.
+
+The sign-off command's sdc check then failed on the top's scan outputs,
+which had an output delay of 0 in the functional mode, so ``top-route-4``
+gave them a token 20 ps. Synthesis changed with it, and the project's flat
+checks missed again: flat setup -13.3 ps and flat skew 123.6 ps at SS. The
+setup path ran from ``m_axis_tready`` into the enable of ``clockgate$_2``,
+a gate that synthesis had inferred for the merge unit's output word from
+its load condition. ``top-route-5`` keeps that word's load multiplexer
+(``SYNTH_UNGATED``), runs the top's SRAMs 50 ps ahead instead of 70, and
+advances the slice clock pins by 20 ps beyond their views' insertion. The
+flat checks then passed (setup +6.3 ps, skew 93.3 ps), but a timing run of
+the sign-off command failed its electrical check::
+
+  fail port_buffers: 1 ports meet logic with no buffer or pad between: hresetn
+
+Timing repair had removed the port's buffer. The next runs looked for a
+layout that keeps every port buffer:
+
+* ``top-route-6`` barred the platform's weak cells (``*xp*``) from the top's
+  floorplan and placement repair, as the slice does. Setup was +3.3 ps, but
+  SLVT rose to 31.6% of the top's cells, against 32%.
+* ``top-route-7`` stopped timing repair from removing any buffer. Setup
+  after the tree fell to -44.3 ps, and the flow's power recovery, tried in
+  the same run to bring SLVT down, stopped with ``STA-0103`` (it reports
+  power without naming a corner). The run was stopped.
+* ``top-route-8`` kept only the port buffers, by marking them untouchable
+  after global placement. The ingress slot gate's enable from
+  ``s_axis_tvalid`` then missed by 12.6 ps, its gate clocked 175 ps ahead of
+  the mean arrival, with 114 ps of gate setup.
+* ``top-route-9`` let the tree builder copy clock gates nearer their
+  registers. Setup was +9.0 ps, but flat setup was -9.3 ps, and the
+  equivalence check gave no answer in its budget, with the copied gates left
+  without partners.
+
+``top-route-10`` keeps the port buffers and allows the weak cells again, as
+``top-route-5`` did. From ``build/nfa_engine/reports/final_timing.txt``::
+
+  latency_mean_slow                 634.6 ps
+  block_pin_latency_slow            235.9 ps  (u_slice0/clk)
+  block_pin_latency_slow            249.1 ps  (u_slice1/clk)
+  setup_wns_slow                     16.0 ps
+  hold_wns_fast                       9.6 ps
+  cells                           15247.0   (standard cells, taps and fill left out)
+  slvt_share                         25.3 %
+
+and from ``make checks-nfa_engine``::
+
+  flat_setup 28.448ps PASS
+  flat_hold 9.017ps PASS
+  flat_skew 115.183ps PASS
+  slvt_share 25.249% PASS
+
+The final netlist is proved equal to the RTL. Open: the top uses the
+platform's weak cells (the slice does not), its flat skew leaves only
+4.8 ps to the 120 ps limit, and the east slices' clock pins are still 13 ps
+later than the west ones.
 
