@@ -51,7 +51,7 @@ covering run is in the verification plan and in ``tb/pending``.
        as 128-bit halves, and the channels are 12 um. About 550 signals cross
        a stripe boundary, and the slice becomes about 317 x 251 um.
      - congestion map and overflow at the slice's global routes
-       (runs ``slice-route-1`` to ``slice-route-8``)
+       (runs ``slice-route-1`` to ``slice-route-11``, no overflow at the end)
    * - 5
      - 1,024-byte segments from alternating flows with a 4-cycle switch give
        1.98 bytes a cycle, and the switch pushes an idle engine's latency to
@@ -117,9 +117,11 @@ covering run is in the verification plan and in ``tb/pending``.
        about 65 ps in the class lookup stage and in the 120 ps skew.
      - medium
      - The offset is sized at the fast corner, and the class lookup is timed
-       with that offset from the first placement on.
-     - clock tree runs ``slice-route-1`` and ``slice-route-8``, with hold at
-       FF and setup at SS of the SRAM paths
+       with that offset from the first placement on. It was lowered from 70
+       to 55 ps at SS when the engine's flat skew reached 120.8 ps.
+     - clock tree runs ``slice-route-1``, ``slice-route-8`` and
+       ``slice-route-11`` (SRAM input hold +19.4 ps at FF), and the flat skew
+       check of ``top-route-10`` (115.2 ps at SS, SRAMs included)
    * - 13
      - A single-port ``256x64`` sustains one event every two cycles, and the
        two-cycle merge figure holds only if the queue is skipped.
