@@ -344,7 +344,7 @@ Sizes and margins
 ``POSITIONS`` is 1,792. The slice first synthesized to 62,129 cells at that
 size (run ``slice-synth-1`` in ``runs/``) and now synthesizes to 64,852, and
 every smaller size gives fewer cells, so 1,792 is the value nearest the
-planned 71,000. The top's own logic synthesizes to 9,435 cells.
+planned 71,000. The top's own logic synthesizes to 9,495 cells.
 
 The slice's width is seven stripes of 45.25 um, 316.76 um. Its height comes
 from 58% utilization of cells (11,054.6 um2), taps (about 303 um2) and
@@ -357,7 +357,7 @@ macro rows in proportion to the cells that each holds. The top then comes to
 The RTL was frozen at commit ``a9c7e83``, after the last change that the
 routed runs called for (the match port's ready kept out of the spine's clock
 gate enables). At that commit the slice synthesizes to 64,852 cells, 21 of
-them SRAMs, and the top's own logic to 9,435 cells, of which 9 are the four
+them SRAMs, and the top's own logic to 9,495 cells, of which 9 are the four
 slices and five SRAMs. At 58% utilization the slice's core is 316.764 x
 240.030 um, or 317.844 x 241.110 um with its margins, and the top's die is
 655.830 x 550.530 um. A later change to the RTL needs a reason from a
