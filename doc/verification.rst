@@ -437,6 +437,31 @@ that clocks only SRAMs, and the six reset synchronizer flops at the top,
 which have an asynchronous reset and no scan twin, are on no chain. The
 flush runs without delays, so it does not check hold on the scan hops.
 
+The slice's own draw (``signoff/nfa_slice.toml``, 30 mutants over the slice's
+modules, with the slice tested where it stands in the engine) caught 24 of
+30 on the routed pass, against 26, and its control draw passed. Its
+survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Mutant
+     - Status
+   * - ``nfa_slice_vector``: accept bit 178 of group 2 inverted in the second
+       step's hits
+     - open, random tables reach it by chance only
+   * - ``nfa_slice_first``: bit 0 of a word index stuck at 0 in group 6
+     - open, needs hits in a later word of one chunk
+   * - ``nfa_slice_class``: bit 7 of class map word 18 stuck at 0
+     - open, needs a class map entry that uses that bit with traffic
+   * - ``nfa_slice_hits``: bit 36 of an event record in ring 4 stuck at 0
+     - open, needs large offsets on that slot
+   * - ``nfa_slice_vector``: accept word 5 bit 20 of group 0 stuck at 0
+     - open, random tables reach it by chance only
+   * - ``nfa_slice_slot``: ``slot_one[0]`` inverted in the room of group 3
+     - open, needs both slots of a group busy at once
+
 Limits of the bench
 -------------------
 
