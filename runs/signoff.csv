@@ -1,0 +1,16 @@
+name,figure,value
+nfa_slice,bench_bytes_per_cycle,2
+nfa_slice,bench_match_latency_cycles,19
+nfa_slice,bench_segment_cycles,526
+nfa_slice,cell_area_um2,14416.1
+nfa_slice,core_area_um2,76032.9
+nfa_slice,die_area_um2,76635.4
+nfa_slice,excepted_endpoints,0
+nfa_slice,exceptions,2
+nfa_slice,hold_slack_ns,0.005836
+nfa_slice,period_ns,0.694
+nfa_slice,power_mw,126.223
+nfa_slice,setup_slack_ns,0.021518
+nfa_slice,synth_cells,64831
+nfa_slice,timed_endpoints,105416
+nfa_slice,wire_length_um,1.29959e+06
