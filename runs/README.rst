@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each run that decided something has a record here. Figures are at the slow
+Each run that decided something has a record here. ``signoff.csv`` is
+written by the sign-off command's ``--record`` option and holds the figures
+that its record check compares. Figures are at the slow
 corner with ideal clocks, from the placement estimate of the wires, unless a
 record says otherwise. Hold is before hold repair.
 
