@@ -66,7 +66,8 @@ ORFS_WORK := $(BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/$(LEVEL)/base
 
 # The flow, with the router in place of OpenROAD
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Its stages run one at a time, each on NUM_CORES threads, also under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(LEVEL_CONFIG)) WORK_HOME=$(abspath $(ORFS_WORK)) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
   PROJECT_DIR=$(CURDIR) BUILD_DIR=$(abspath $(BUILD)) OUTLINE_FILE=$(abspath $(BUILD)/outline.mk) \

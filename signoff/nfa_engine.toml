@@ -46,6 +46,25 @@ lef = "$slice/nfa_slice.lef"
 gds = "build/nfa_slice/final.gds"
 lib = { slow = "$slice/nfa_slice_slow.lib", typical = "$slice/nfa_slice_typ.lib", fast = "$slice/nfa_slice_fast.lib" }
 
+# Inputs that the interface leaves unread
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[16]", "ahb_addr[17]", "ahb_addr[18]", "ahb_addr[19]", "ahb_addr[20]", "ahb_addr[21]",
+  "ahb_addr[22]", "ahb_addr[23]", "ahb_addr[24]", "ahb_addr[25]", "ahb_addr[26]", "ahb_addr[27]",
+  "ahb_addr[28]", "ahb_addr[29]", "ahb_addr[30]", "ahb_addr[31]"]
+reason = "the slave decodes ahb_addr[15:0] and ignores the upper bits, since the fabric's decoder selects the engine by ahb_sel"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot"]
+reason = "bursts are served as single transfers, and protection is ignored, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only ahb_trans[1] tells an active transfer from IDLE and BUSY"
+
 # Crossings
 
 [[crossing]]
