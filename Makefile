@@ -374,17 +374,15 @@ endef
 
 # Layout of a level through detailed routing, fill and GDS, its own checks, the early sign-off run
 # and the equivalence of its final netlist with the RTL
-# The slack and router checks are first shown to fail on reports that miss.
+# The slack and router checks of the final layout are first shown to fail on a report that misses.
+# The placed slack is an estimate with ideal clocks, which the later stages repair, so it is not judged.
 define ci_layout
 ci-layout-$(1):
 	@echo "== layout of $(1)"
 	$(MAKE) --no-print-directory LEVEL=$(1) all
 	$(if $(filter nfa_slice,$(1)),$(MAKE) --no-print-directory LEVEL=$(1) check-fails)
-	for report in place_timing_negative.txt route_timing_negative.txt; do \
-	  if python3 flow/common/check_layout.py tests/cases/$$$$report $(1) /dev/null; then \
-	    echo "ci: the layout check passed tests/cases/$$$$report"; exit 1; fi; \
-	done
-	python3 flow/common/check_layout.py build/$(1)/reports/place_timing.txt $(1) signoff/pending
+	if python3 flow/common/check_layout.py tests/cases/route_timing_negative.txt $(1) /dev/null; then \
+	  echo "ci: the layout check passed tests/cases/route_timing_negative.txt"; exit 1; fi
 	python3 flow/common/check_layout.py build/$(1)/reports/final_timing.txt $(1) signoff/pending \
 	  build/$(1)/reports/route_drc.rpt
 	signoff run $(CI_CONFIG_$(1)) --early build/$(1)/place.def --out $(CI_DIR)/$(1)_early

@@ -7,7 +7,7 @@ import sys
 report_path, level, pending_path = sys.argv[1:4]
 drc_path = sys.argv[4] if len(sys.argv) > 4 else None
 
-# Read the figures of a placed or a layout report
+# Read the figures of a layout report
 figures = {}
 with open(report_path) as report:
     for line in report:
@@ -15,17 +15,14 @@ with open(report_path) as report:
         if match:
             figures[match.group(1)] = float(match.group(2))
 
-# Pick the rules for the stage that wrote the report
-if "setup_wns_slow" in figures:
-    rules = [
-        (f"routed_setup_{level}", "setup_wns_slow", "setup at SS"),
-        (f"routed_hold_{level}", "hold_wns_fast", "hold at FF"),
-        (f"routed_hold_slow_{level}", "hold_wns_slow", "hold at SS"),
-        (f"unrouted_{level}", "unrouted_nets", "unrouted nets"),
-        (f"supply_{level}", "unconnected_supply_pins", "unconnected supply pins"),
-    ]
-else:
-    rules = [(f"placed_setup_{level}", "wns", "placed setup at SS")]
+# Judge the routed layout's slack, routing and supplies
+rules = [
+    (f"routed_setup_{level}", "setup_wns_slow", "setup at SS"),
+    (f"routed_hold_{level}", "hold_wns_fast", "hold at FF"),
+    (f"routed_hold_slow_{level}", "hold_wns_slow", "hold at SS"),
+    (f"unrouted_{level}", "unrouted_nets", "unrouted nets"),
+    (f"supply_{level}", "unconnected_supply_pins", "unconnected supply pins"),
+]
 
 # Count the router's violations
 if drc_path:

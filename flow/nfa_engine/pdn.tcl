@@ -7,13 +7,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The M7 straps run over the whole die and are the top's supply pins. Their vias to M6 take a 78 nm cut pitch, because the default cut spacing of 34 nm breaks the 45 nm V6 spacing rule.
+# The M7 straps run over the whole die and are the top's supply pins. At
+# 0.544 um every 10.8 um the top's static drop was 2.1% against its 1% share,
+# most of it in the M6 to M7 vias, so the straps are twice as wide and twice as
+# dense, on every M6 strap of the slices and the spine. Their vias to M6 take a 78 nm cut pitch, because the default cut spacing of 34 nm breaks the 45 nm V6 spacing rule.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -25,6 +28,11 @@ define_pdn_grid -name slices -macro -cells nfa_slice -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMs
-# The SRAMs' supply pins are M4 bars across the macro, which the core grid's M5 straps cross.
+# The SRAMs' supply pins are M4 bars across the macro.
+# The core's M5 pairs every 5.4 um left the flow table's small SRAMs with a
+# few cuts on their thin M4 bars, and 1.7% of drop, so denser M5 straps run
+# over every SRAM.
 define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_64x28} -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
