@@ -270,3 +270,23 @@ record says otherwise. Hold is before hold repair.
      - 0
      - 2,348
      - ``top-route.rst``
+   * - ``top-route-11``
+     - top
+     - GDS
+     - +10.9 (extracted)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 2,265
+     - ``top-route.rst``
+   * - ``top-route-12``
+     - top
+     - global route
+     - -5.4
+     -
+     - +0.4 (FF)
+     - 1
+     -
+     -
+     - ``top-route.rst``

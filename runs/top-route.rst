@@ -104,6 +104,18 @@ layout, from ``build/nfa_engine/reports/final_timing.txt``::
      - +9.6
      - 0
      - 0
+   * - ``top-route-11``
+     - M7 straps 1.088 um every 5.4 um, M5 every 1.08 um over SRAMs
+     - +10.9
+     - +9.5
+     - 0
+     - 0
+   * - ``top-route-12``
+     - M5 every 0.54 um over SRAMs
+     - -5.4 (global route)
+     - +0.4 (global route)
+     - 1
+     - not run
 
 A scripted trunk was tried on the placed top of ``top-route-2``: three
 ``BUFx16f`` cells on the spine's centre line, 109 um apart from the west
@@ -194,4 +206,30 @@ The final netlist is proved equal to the RTL. Open: the top uses the
 platform's weak cells (the slice does not), its flat skew leaves only
 4.8 ps to the 120 ps limit, and the east slices' clock pins are still 13 ps
 later than the west ones.
+
+The first sign-off run of the top (``signoff-top-1.rst``) measured 2.1% of
+static drop against the top's 1% share. ``top-route-11`` widens and doubles
+the M7 straps, which brought the drop to 1.7%, all of it at the flow
+table's two small SRAMs, and then adds M5 straps every 1.08 um over every
+SRAM of the top. The sign-off command's drop check then read::
+
+  fail drop/VDD: 1.0026 % (at most 1), 7.02 mV at u_flow_table.u_high.u_macro (75.731, 271.248)
+
+with VSS passing. M5 straps every 0.54 um (``top-route-12``) overflowed the
+global route by one track and missed setup there by 5.4 ps, so it was not
+taken further. With the grid of ``top-route-11`` the top's tree came out
+differently: its own register skew rose to 88.0 ps, with
+``u_merge.queue_write`` clocked 75 ps after the spine's mean, and the
+project's checks read::
+
+  flat_setup 2.108ps PASS
+  flat_hold 9.017ps PASS
+  flat_skew 147.992ps MISS
+  slvt_share 25.134% PASS
+  idle_power 3.645% PASS
+
+The drop and the flat skew stand in ``signoff/pending``. The tree builder's
+result moves by tens of picoseconds with any change to the top, so the next
+pass needs a clock structure that holds the merge unit's branch to the
+spine's mean.
 
