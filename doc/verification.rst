@@ -335,14 +335,10 @@ them visible.
 Surviving mutants
 -----------------
 
-With the random tables, the lane sweep and the rate checks, the mutant check
-caught 24 of the 30 mutants drawn over all modules (26 are needed) and at
-least 14 of the 20 in control logic. The survivors of that run are listed
-below, and each still needs a better test. Single-bit faults in one table
-word (start bit of slice 3 position 1,242, a restore half of one group, one
-group's self-bit write) are caught only when the random tables and text
-happen to reach that word with a live vector, so the random run needs denser
-accept bits or more text on each group.
+With the hit-slot, held-flow and start and accept probes added to the
+streams, flows and random runs, the mutant check caught 26 of the 30
+mutants drawn over all modules (26 are needed) and 19 of the 20 in control
+logic. The survivors:
 
 .. list-table::
    :header-rows: 1
@@ -350,35 +346,36 @@ accept bits or more text on each group.
 
    * - Mutant
      - Status
-   * - ``nfa_slice_slot``: one chunk-first bit of slice 0 group 4 stuck at 0
-     - open, needs hits in both slots of that group at once
    * - ``nfa_merge``: ``single[0]`` stuck at 1
-     - open, only costs event rate, which the bench prints but does not check
-   * - ``nfa_slice_vector``: start bit of slice 3 position 1,242 inverted
-     - open, random tables reach it by chance only
+     - open. It only costs the rate of one slice's events (3 in 5 cycles
+       against 4 in 5), and the interface states no figure between the two.
    * - ``nfa_slice_gate``: tail counter stuck
      - cannot be seen at the ports, see above
    * - ``nfa_broadcast``: wake hold reload bit 2 inverted
      - cannot be seen at the ports, see above
-   * - ``nfa_sram_64x28``: flow table high macro written in every cycle
-     - open, needs a flow whose record is read back after many other flows'
-       writes with large offsets
-   * - ``nfa_flow_table``: forward compare inverted (control)
-     - open. The forward path (lines 138 and 139 of ``nfa_flow_table``) is
-       never taken in any run or in 24 more random seeds, because ``pending``
-       is high only in the cycle after a write-back, and a write-back always
-       comes with a consume, which clears ``wanted``. No port can then show
-       the mutant. This is reasoned from the RTL and seen in simulation, not
-       proved.
-   * - ``nfa_slice_vector``: high restore half of slice 3 group 4 stuck
-       (control)
-     - open, random tables reach it by chance only
-   * - ``nfa_slice_config``: start or self write enable of one group stuck
-       at 0, class write on every table write (control)
-     - open
-   * - ``nfa_slice_group``: ``decide_switch`` of slice 2 group 0 inverted
-       (control)
-     - open
+   * - ``nfa_sram_64x28``: the flow table's write enable high on every
+       access
+     - cannot be seen at the ports. A record is read only for a flow other
+       than the current one, and that flow is always written back before its
+       record is read again, so the stray write is always overwritten. This
+       is reasoned from the RTL and seen in all runs and six more random
+       seeds, not proved.
+   * - ``nfa_slice_vector``: self word 48 of slice 1 (control)
+     - open, needs a read-back of every self bit, about 860 more table
+       writes
+
+The flow table's forward path (lines 138 and 139 of ``nfa_flow_table``) is
+never taken in any run, because ``pending`` is high only in the cycle after
+a write-back, and a write-back always comes with a consume, which clears
+``wanted``. Its compare mutant is proved equivalent by the check.
+
+The slice's own draw (``signoff/nfa_slice.toml``, 30 mutants over the slice's
+modules, with the slice tested where it stands in the engine) catches 27 of
+30, and its control draw passes. Two of its survivors cannot be seen at the
+ports: a bit of class word 18, whose bytes (0x48 to 0x4B) are upper case and
+are folded before the lookup, and bit 36 of an event offset, far beyond any
+offset that a run reaches. The third, ``slot_one[0]`` inverted in the room
+of a group's hit slots, is open.
 
 Coverage
 --------
@@ -437,31 +434,6 @@ that clocks only SRAMs, and the six reset synchronizer flops at the top,
 which have an asynchronous reset and no scan twin, are on no chain. The
 flush runs without delays, so it does not check hold on the scan hops.
 
-The slice's own draw (``signoff/nfa_slice.toml``, 30 mutants over the slice's
-modules, with the slice tested where it stands in the engine) caught 24 of
-30 on the routed pass, against 26, and its control draw passed. Its
-survivors:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Mutant
-     - Status
-   * - ``nfa_slice_vector``: accept bit 178 of group 2 inverted in the second
-       step's hits
-     - open, random tables reach it by chance only
-   * - ``nfa_slice_first``: bit 0 of a word index stuck at 0 in group 6
-     - open, needs hits in a later word of one chunk
-   * - ``nfa_slice_class``: bit 7 of class map word 18 stuck at 0
-     - open, needs a class map entry that uses that bit with traffic
-   * - ``nfa_slice_hits``: bit 36 of an event record in ring 4 stuck at 0
-     - open, needs large offsets on that slot
-   * - ``nfa_slice_vector``: accept word 5 bit 20 of group 0 stuck at 0
-     - open, random tables reach it by chance only
-   * - ``nfa_slice_slot``: ``slot_one[0]`` inverted in the room of group 3
-     - open, needs both slots of a group busy at once
-
 Limits of the bench
 -------------------
 
@@ -470,11 +442,10 @@ These are not checked.
 * Offsets near 2\ :sup:`45` and counters near 2\ :sup:`32` are not reached.
 * A repeated write has no visible effect, so the rule that no reset repeats
   an access is checked only for created and lost writes.
-* The event rate of one event a cycle with an empty merge queue, and 0.5
-  otherwise, is exercised but not checked. The ports do not show when the
-  merge queue is empty, and a single slice does not deliver one event a
-  cycle (48 events of one byte take 58 cycles), so the burst time in the
-  streams run is printed only.
+* The event rate of one event a cycle is checked only while two or more
+  slices owe events (63 events in 63 cycles in the streams run). A single
+  slice does not deliver one event a cycle (112 events of one byte take 138
+  cycles), and the ports do not show when the merge queue is empty.
 * The single-cycle ``s_axis_tready`` drops for buffer bank conflicts are
   allowed anywhere.
 * ``STATUS.ENABLE`` is compared only with no segment open, and ``IDLE`` is

@@ -146,6 +146,10 @@ module nfa_engine_tb;
   bit [63:0] last_data = '0;
   int last_resets = 0;
   longint accesses = 0;
+  bit shared_active = 1'b0;
+  longint shared_first = -1;
+  longint shared_last = -1;
+  int shared_events = 0;
   realtime fall_time = 0.0;
 
   // Clocks
@@ -250,8 +254,11 @@ module nfa_engine_tb;
       last_data = m_tdata;
       last_resets = board.core_resets;
 
-      if (rst_n && m_tvalid && m_tready)
+      if (rst_n && m_tvalid && m_tready) begin
+        if (shared_active)
+          time_shared_event();
         board.take_event(m_tdata);
+      end
     end
   end
 
@@ -991,16 +998,9 @@ module nfa_engine_tb;
     wait_idle();
   endtask
 
-  // Back-pressure on both streams and dense hits
-  task automatic test_streams();
+  // Dense patterns in every slice
+  function automatic nfa_pattern_set streams_patterns();
     nfa_pattern_set set;
-    string needles [$];
-    bit [31:0] value;
-    bit response;
-    limit_ns = 300000.0;
-
-    step = "streams: load";
-    note("streams: dense patterns in every slice");
     set = new(positions);
     void'(set.add(0, 0, "x"));
     void'(set.add(0, 10, "aa"));
@@ -1013,6 +1013,61 @@ module nfa_engine_tb;
     void'(set.add(3, positions - 1, "x"));
     void'(set.add(3, 511, "[a-k]+z"));
     set.compile();
+    return set;
+  endfunction
+
+  // Tables for the event rate and the hit slots
+  // Slice 0 has an accepting start position in every 16-position word of every group, and letter w of
+  // SLOT_LETTERS reaches only the one in word w of each group. v and w reach all of them, and w reaches 16
+  // positions in each other slice.
+  localparam string SLOT_LETTERS = "abcdefghijklmnop";
+
+  function automatic nfa_pattern_set slot_tables();
+    nfa_pattern_set set;
+    set = new(positions);
+    clear_tables(set);
+    for (int s = 0; s < SLICES; s++) begin
+      set.class_used[s][0] = 1'b1;
+      set.class_used[s][1] = 1'b1;
+    end
+    set.class_map[0]["v"] = 6'd17;
+    set.class_map[0]["w"] = 6'd17;
+    set.class_used[0][17] = 1'b1;
+    for (int w = 0; w < 16; w++) begin
+      set.class_map[0][SLOT_LETTERS[w]] = 6'(w + 1);
+      set.class_used[0][w + 1] = 1'b1;
+      for (int g = 0; g < groups; g++) begin
+        int position;
+        position = 256 * g + 16 * w + (5 * w + 3) % 16;
+        set.start_bits[0][position] = 1'b1;
+        set.accept_bits[0][position] = 1'b1;
+        set.reach[0][w + 1][position] = 1'b1;
+        set.reach[0][17][position] = 1'b1;
+      end
+    end
+    for (int s = 1; s < SLICES; s++) begin
+      set.class_map[s]["w"] = 6'd1;
+      for (int i = 0; i < 16; i++) begin
+        set.start_bits[s][600 + 20 * s + i] = 1'b1;
+        set.accept_bits[s][600 + 20 * s + i] = 1'b1;
+        set.reach[s][1][600 + 20 * s + i] = 1'b1;
+      end
+    end
+    return set;
+  endfunction
+
+  // Back-pressure on both streams and dense hits
+  task automatic test_streams();
+    nfa_pattern_set set;
+    string needles [$];
+    string text;
+    bit [31:0] value;
+    bit response;
+    limit_ns = 300000.0;
+
+    step = "streams: load";
+    note("streams: dense patterns in every slice");
+    set = streams_patterns();
     load(set);
     set_enable(1'b1);
     needles = '{"xxxx", "aaaa", "qqqqq", "abab", "kkk", "abcz"};
@@ -1081,32 +1136,74 @@ module nfa_engine_tb;
     source.gap_percent = 0;
     sink.mode = SINK_ALWAYS;
 
-    // Time a burst of events from one slice
+    // Time bursts of events
     step = "streams: event rate";
     event_rate();
+
+    // Hit one word a group with both bytes of a pair, in both slots
+    step = "streams: hit slots";
+    note("streams: one hit word in every group of slice 0, pairs in both slots");
+    sink.mode = SINK_RANDOM;
+    sink.percent = 70;
+    for (int w = 0; w < 16; w++)
+      send(40 + w % 4, 1'b0, repeat_text(string'(SLOT_LETTERS[w]), 8));
+    text = "";
+    for (int i = 0; i < 96; i++)
+      text = {text, string'(SLOT_LETTERS[random.below(16)])};
+    send(44, 1'b1, text);
+    wait_idle();
+    sink.mode = SINK_ALWAYS;
   endtask
 
-  // Send one byte that completes 48 patterns of slice 0 and time the events leaving
+  // Count an event taken while events of two or more slices are still owed
+  function automatic void time_shared_event();
+    int owing;
+    owing = 0;
+    for (int s = 0; s < SLICES; s++)
+      if (model.expected[s].size() > 0)
+        owing++;
+    if (owing < 2)
+      return;
+    if (shared_first < 0)
+      shared_first = cycle;
+    shared_last = cycle;
+    shared_events++;
+  endfunction
+
+  // Send one byte that completes 112 patterns of slice 0, or 160 of all slices, and time the events leaving
+  // With m_axis_tready high the merge queue stays empty, so one event must leave every cycle while two or more
+  // slices owe events. A slice alone is held back by its own credits, for which the interface gives no rate.
   task automatic event_rate();
-    nfa_pattern_set set;
     longint first_cycle;
     longint target;
-    set = new(positions);
-    for (int i = 0; i < 48; i++)
-      void'(set.add(0, 37 * i, "w"));
-    void'(set.add(1, 5, "v"));
-    set.compile();
-    load(set);
+    int count;
+    load(slot_tables());
     set_enable(1'b1);
     for (int round = 0; round < 4; round++) begin
       wait_idle();
       wait_cycles(100);
-      target = board.events_taken + 48;
-      send(50 + round, 1'b1, round % 2 ? "w" : "vw");
-      wait (board.events_taken > target - 48);
+      count = round % 2 ? 160 : 112;
+      target = board.events_taken + count;
+      shared_first = -1;
+      shared_last = -1;
+      shared_events = 0;
+      shared_active = round % 2;
+      send(50 + round, 1'b1, round % 2 ? "w" : "v");
+      wait (board.events_taken > target - count);
       first_cycle = cycle;
       wait (board.events_taken >= target);
-      note($sformatf("streams: 48 events of one slice in %0d cycles", cycle - first_cycle));
+      shared_active = 1'b0;
+      if (round % 2 == 0) begin
+        note($sformatf("streams: 112 events of one slice in %0d cycles", cycle - first_cycle));
+      end else begin
+        note($sformatf("streams: 160 events of four slices in %0d cycles, %0d in %0d cycles with two or more owing",
+                       cycle - first_cycle, shared_events, shared_last - shared_first + 1));
+        if (shared_events < 48)
+          fail($sformatf("event rate: only %0d events with two or more slices owing", shared_events));
+        else if (shared_last - shared_first + 1 > shared_events + 2)
+          fail($sformatf("event rate: %0d events in %0d cycles with the merge queue empty, fewer than one a cycle",
+                         shared_events, shared_last - shared_first + 1));
+      end
     end
     wait_idle();
   endtask
@@ -1321,15 +1418,30 @@ module nfa_engine_tb;
     end
   endfunction
 
+  // The compact set, and jq+jj in one quarter of each half of every group of every slice
+  function automatic nfa_pattern_set flow_patterns();
+    nfa_pattern_set set;
+    set = compact_patterns();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int g = 0; g < groups; g++) begin
+        void'(set.add(s, 256 * g + 64 * (s % 2) + 21 + 2 * s, "jq+jj"));
+        void'(set.add(s, 256 * g + 128 + 64 * (s / 2) + 37 + 2 * s, "jq+jj"));
+      end
+    end
+    set.compile();
+    return set;
+  endfunction
+
   // All flows interleaved, vectors kept across many other flows
   task automatic test_flows();
     nfa_pattern_set set;
     string needles [$];
+    string held [4][2];
     limit_ns = 250000.0;
 
     step = "flows: load";
     note("flows: loading");
-    set = compact_patterns();
+    set = flow_patterns();
     compact_needles(needles);
     load(set);
     set_enable(1'b1);
@@ -1341,6 +1453,19 @@ module nfa_engine_tb;
       send(flow, 1'b1, flow % 2 ? "xx sel" : "ev");
     for (int flow = FLOWS - 1; flow >= 0; flow--)
       send(flow, 1'b0, flow % 2 ? "ect" : "al(");
+    wait_idle();
+
+    // Switch in every state of jq+jj, and resume in another order
+    step = "flows: held in every group";
+    note("flows: 32 flows switch in the middle of jq+jj, which every group of every slice holds");
+    held = '{'{"jqqj", "j"}, '{"jq", "qjj"}, '{"j", "qqjj"}, '{"jqq", "jj"}};
+    for (int i = 0; i < FLOWS / 2; i++)
+      send(2 * i, 1'b1, held[i % 4][0]);
+    for (int i = 0; i < FLOWS / 2; i++) begin
+      int pick;
+      pick = (13 * i + 5) % (FLOWS / 2);
+      send(2 * pick, 1'b0, held[pick % 4][1]);
+    end
     wait_idle();
 
     // Interleave all flows at random
@@ -2117,15 +2242,64 @@ module nfa_engine_tb;
     return segment;
   endfunction
 
+  // Probe tables over the random start bits
+  // Every accept bit is set, the probe byte has the last class, which reaches every position, and every other
+  // byte has a class that reaches none. On a new flow the first probe byte then sends one event for each start
+  // bit, and no other byte value sends any. A start word left at zero gets one bit, so that every word is read.
+  localparam bit [7:0] PROBE_BYTE = "~";
+  localparam int PROBE_CLASS = CLASSES - 1;
+
+  function automatic void probe_tables(nfa_pattern_set set);
+    for (int s = 0; s < SLICES; s++) begin
+      int empty_class;
+      empty_class = 0;
+      while (set.class_used[s][empty_class] || empty_class == PROBE_CLASS)
+        empty_class++;
+      set.class_used[s] = '0;
+      set.class_used[s][empty_class] = 1'b1;
+      set.class_used[s][PROBE_CLASS] = 1'b1;
+      for (int b = 0; b < 256; b++)
+        set.class_map[s][b] = 6'(empty_class);
+      set.class_map[s][PROBE_BYTE] = 6'(PROBE_CLASS);
+      set.reach[s][empty_class] = '0;
+      set.reach[s][PROBE_CLASS] = '0;
+      for (int p = 0; p < positions; p++) begin
+        set.accept_bits[s][p] = 1'b1;
+        set.reach[s][PROBE_CLASS][p] = 1'b1;
+      end
+      for (int w = 0; w < positions / 32; w++)
+        if (set.start_bits[s][32 * w +: 32] == '0)
+          set.start_bits[s][32 * w + random.below(32)] = 1'b1;
+    end
+  endfunction
+
+  // Every byte value but the probe byte, with the percent sign escaped
+  function automatic nfa_segment all_but_probe(int flow);
+    nfa_segment segment;
+    segment = new(flow, 1'b1, "");
+    for (int b = 0; b < 256; b++) begin
+      if (8'(b) == PERCENT) begin
+        segment.bytes.push_back(PERCENT);
+        segment.bytes.push_back("2");
+        segment.bytes.push_back("5");
+      end else if (8'(b) != PROBE_BYTE) begin
+        segment.bytes.push_back(8'(b));
+      end
+    end
+    return segment;
+  endfunction
+
   task automatic test_random();
     nfa_pattern_set set;
+    nfa_pattern_set tables;
     string needles [$];
     limit_ns = 300000.0;
 
     // Scan random bytes through random tables over every position
     step = "random: random tables";
     note("random: random tables over every position");
-    load_shuffled(random_tables());
+    tables = random_tables();
+    load_shuffled(tables);
     set_enable(1'b1);
     for (int part = 0; part < 2; part++) begin
       int sent;
@@ -2144,6 +2318,28 @@ module nfa_engine_tb;
       check_counters();
       wait_idle(80000);
     end
+
+    // Read every start bit and class back through the probe tables
+    step = "random: start bits and classes";
+    note("random: every start bit through two probe bytes, every other byte value without an event");
+    probe_tables(tables);
+    load(tables);
+    set_enable(1'b1);
+    send(63, 1'b1, {string'(PROBE_BYTE), string'(PROBE_BYTE)});
+    wait_idle();
+    source.queue.push_back(all_but_probe(62));
+    wait_idle();
+
+    // Read every accept bit of slice 0 back through both bytes of a pair
+    // The other slices keep their random start bits, which holds the events near 4,000.
+    step = "random: accept bits";
+    note("random: every start bit of slice 0 set, every accept bit through two probe bytes");
+    for (int p = 0; p < positions; p++)
+      tables.start_bits[0][p] = 1'b1;
+    load(tables);
+    set_enable(1'b1);
+    send(61, 1'b1, {string'(PROBE_BYTE), string'(PROBE_BYTE)});
+    wait_idle();
 
     for (int round = 0; round < 1; round++) begin
       step = $sformatf("random: round %0d", round);

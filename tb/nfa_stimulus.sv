@@ -226,6 +226,10 @@ package nfa_stimulus;
       end
     endfunction
 
+    local function bit [255:0] reach_word(int slice, int unit);
+      return reach[slice][unit % CLASSES][256 * (unit / CLASSES) +: 256];
+    endfunction
+
     local function void push_write(ref access_t list [$], input bit [31:0] address, input bit [31:0] data);
       access_t item;
       item = '{default: '0};
@@ -280,6 +284,26 @@ package nfa_stimulus;
         for (int c = 0; c < CLASSES; c++)
           if (class_used[slice][c] && reach[slice][c][256 * g +: 256] != '0)
             order.push_back(g * CLASSES + c);
+
+      // Commit equal words back to back, so that the stage is written once for all of them
+      begin
+        int sorted [$];
+        while (order.size() > 0) begin
+          bit [255:0] word;
+          int j;
+          word = reach_word(slice, order[0]);
+          j = 0;
+          while (j < order.size()) begin
+            if (reach_word(slice, order[j]) == word) begin
+              sorted.push_back(order[j]);
+              order.delete(j);
+            end else begin
+              j++;
+            end
+          end
+        end
+        order = sorted;
+      end
       staged = target.stage;
       staged_known = target.stage_known;
       foreach (order[i]) begin
