@@ -65,3 +65,15 @@ bench was strengthened.
      - at most 20
      - 20
      - 19
+
+``bench-3`` is the bench of commit ``ec9f098``. The streams, flows and random
+runs gained a hit-slot step, flows held across switches, and start, class
+and accept probes, and the streams run now checks one event a cycle while
+two or more slices owe events (63 events in 63 cycles). The twelve runs take
+40.4 s of wall time together (39.3 s before), and the three figures are
+unchanged. The mutant check caught 26 of 30 over all modules and 19 of 20 in
+control logic, and the slice's own draw 27 of 30, against 24, 15 and 24
+with ``bench-2``. Each new check was seen to fail on the mutant that it
+targets, and the rate check on an RTL copy whose merge unit skips the queue
+only every other cycle ("63 events in 126 cycles"). Not checked: the rate of
+one slice alone, which the interface does not state.
