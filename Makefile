@@ -56,7 +56,7 @@ BLOCK_GDS := $(foreach block,$(BLOCKS),$(call block_build,$(block))/final.gds)
 # The clock tree and routing stages have hooks of their own, which the earlier
 # stages leave out of their stamps.
 CTS_SCRIPTS := $(wildcard flow/$(LEVEL)/cts.tcl) flow/common/post_cts.tcl
-GRT_SCRIPTS := $(wildcard flow/$(LEVEL)/grt.tcl)
+GRT_SCRIPTS := $(wildcard flow/$(LEVEL)/grt.tcl flow/$(LEVEL)/post_grt.tcl)
 ROUTE_SCRIPTS := $(wildcard flow/$(LEVEL)/route.tcl)
 LEVEL_SCRIPTS := $(filter-out $(CTS_SCRIPTS) $(GRT_SCRIPTS) $(ROUTE_SCRIPTS),$(wildcard flow/$(LEVEL)/*.tcl))
 

@@ -290,3 +290,43 @@ record says otherwise. Hold is before hold repair.
      -
      -
      - ``top-route.rst``
+   * - ``top-route-13``
+     - top
+     - GDS
+     - +12.5 (extracted)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     -
+     - ``top-route.rst``
+   * - ``top-route-14``
+     - top
+     - GDS
+     - -4.7 (extracted)
+     -
+     - +10.0 (FF)
+     - 0
+     - 0
+     -
+     - ``top-route.rst``
+   * - ``top-route-15``
+     - top
+     - GDS
+     - +7.2 (extracted)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     -
+     - ``top-route.rst``
+   * - ``signoff-slice-4``
+     - slice
+     - sign-off, whole
+     - +21.5
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 14,416
+     - ``signoff-slice-3.rst``

@@ -25,7 +25,7 @@ nfa_slice,excepted_endpoints,0
 nfa_slice,exceptions,2
 nfa_slice,hold_slack_ns,0.005836
 nfa_slice,period_ns,0.694
-nfa_slice,power_mw,126.223
+nfa_slice,power_mw,126.344
 nfa_slice,setup_slack_ns,0.021518
 nfa_slice,synth_cells,64831
 nfa_slice,timed_endpoints,105416

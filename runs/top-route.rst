@@ -116,6 +116,25 @@ layout, from ``build/nfa_engine/reports/final_timing.txt``::
      - +0.4 (global route)
      - 1
      - not run
+   * - ``top-route-13``
+     - merge region released before the tree, M6 pairs every 1.08 um over
+       the flow table
+     - +12.5
+     - +9.7
+     - 0
+     - 0
+   * - ``top-route-14``
+     - as 13, global route's repair on failing paths alone
+     - -4.7
+     - +10.0
+     - 0
+     - 0
+   * - ``top-route-15``
+     - as 13, power recovery after global route's repair
+     - +7.2
+     - +5.5
+     - 0
+     - 0
 
 A scripted trunk was tried on the placed top of ``top-route-2``: three
 ``BUFx16f`` cells on the spine's centre line, 109 um apart from the west
@@ -233,3 +252,79 @@ result moves by tens of picoseconds with any change to the top, so the next
 pass needs a clock structure that holds the merge unit's branch to the
 spine's mean.
 
+
+The merge unit's late branch and the flow table's drop
+------------------------------------------------------
+
+The top's clock arrivals in ``top-route-11`` were read register by register
+at SS on its final netlist and parasitics. Only twelve registers stood more
+than 15 ps after the rest: ``u_merge.queue_write`` and ``u_merge.queue_read``,
+at 684 to 712 ps against a median of 636 ps. Their branch ran 26 buffers
+deep, hopping between x = 509 um and x = 635 um at each level, and of the
+299 clock buffers in the spine's east end none stood between x = 512 um and
+x = 625 um. Those are the two edges of the merge unit's placement region:
+cells that join no group, as the tree's buffers do, were legalized out of
+it. ``top-route-13`` releases the region before the tree is built, when its
+cells are already placed (``flow/nfa_engine/cts.tcl``). The top's own
+register skew fell from 88.0 to 23.1 ps at SS, and from
+``make checks-nfa_engine``::
+
+  flat_setup 20.580ps PASS
+  flat_hold 9.017ps PASS
+  flat_skew 91.607ps PASS
+
+The static drop of 1.0026% sat on the flow table's two small SRAMs, each
+4.4 mW on 14.6 by 6 um, fed from the one or two core M6 straps that cross
+each. Their own macro grid now adds M6 pairs every 1.08 um, joined to the M7
+straps with the 78 nm cut pitch (``flow/nfa_engine/pdn.tcl``). The drop
+check of the sign-off command then read, on ``top-route-15``::
+
+  drop/VDD 0.906 % (at most 1), 6.34 mV at u_slice0 (163.05, 425.607)
+  drop/VSS 0.73029 % (at most 1), 5.11 mV at clkbuf_17_0__f_clk (39.96, 276.75)
+
+so the worst point is now a slice's supply pins, not an SRAM.
+
+``top-route-13`` came out with 36.5% of its cells in SLVT, against 22.3%
+after the tree and the 32% limit. Global route's repair sized 4,098 cells,
+1,728 of them to another threshold voltage; the router notes that at this
+stage it sizes all cells together, most on paths that met. Two ways out
+were tried, each from the tree's database:
+
+* ``top-route-14`` limited that repair to the cells of failing paths
+  (``-few_cells``). It changed 50 cells and left 40 endpoints failing at
+  global route, -4.7 ps after detailed routing, with 20.8% SLVT. Not kept.
+* ``top-route-15`` keeps the stage's repair and then recovers power
+  (``flow/nfa_engine/post_grt.tcl``): cells with slack to spare go back to
+  slower flavours and smaller sizes, and hold is repaired again to the flow's
+  10 ps. A first try with a 10 ps setup reserve changed nothing, since the
+  recovery then took the 91 endpoints under the reserve as failing and only
+  repaired them; without the reserve it resized 6,485 cells and removed 800
+  buffers.
+
+From ``build/nfa_engine/reports/final_timing.txt`` of ``top-route-15``::
+
+  skew_registers_slow                22.9 ps
+  skew_with_srams_slow               66.1 ps
+  block_pin_latency_slow            247.0 ps  (u_slice0/clk)
+  setup_wns_slow                      7.2 ps
+  hold_wns_fast                       5.5 ps
+  cells                           13669.0   (standard cells, taps and fill left out)
+  slvt_share                         12.1 %
+
+and from ``make checks-nfa_engine``::
+
+  slvt_share 12.111% PASS
+  slice_channels 11.964um PASS
+  flat_setup 7.206ps PASS
+  flat_hold 2.749ps PASS
+  flat_skew 91.469ps PASS
+  idle_power 3.286% PASS
+
+The flat hold of 2.7 ps is on the input port ``s_axis_tdata[0]`` into
+``u_ingress.slot[1].data[0]``, which the sign-off command reads at 4.1 ps;
+hold between registers stays at 9.0 ps, inside a slice. Both are thin, and
+stand for the ECO to widen. The final netlist is proved equal to the RTL
+(5 s). A run of the sign-off command's ``slack``, ``electrical``,
+``corners`` and ``ir`` checks on this layout passed them all, and failed only
+on the pending row of the drop, which no longer failed; the drop and the
+flat skew have left ``signoff/pending``.

@@ -1,5 +1,26 @@
 # Engine clock tree set-up
 
+# Release the merge region
+# Its cells are placed by now. Cells that join no group are legalized outside
+# the region, so the tree buffers of the merge unit all stood at its two edges,
+# 125 um apart, and its branch zig-zagged across it: the queue pointers were
+# clocked 75 ps after the spine's mean (top-route-11).
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  if {[$group getName] eq "merge"} {
+    utl::report "Clock tree: released the merge region's [llength [$group getInsts]] placed cells"
+    odb::dbGroup_destroy $group
+  }
+}
+foreach region [$block getRegions] {
+  if {[$region getName] eq "merge"} {
+    odb::dbRegion_destroy $region
+  }
+}
+if {[llength [$block getRegions]] != 0} {
+  utl::error FLW 933 "A placement region is left before the clock tree"
+}
+
 # Price clock wires on M5
 set_wire_rc -clock -layer M5
 

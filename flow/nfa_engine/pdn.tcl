@@ -32,7 +32,18 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 # The core's M5 pairs every 5.4 um left the flow table's small SRAMs with a
 # few cuts on their thin M4 bars, and 1.7% of drop, so denser M5 straps run
 # over every SRAM.
-define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_64x28} -voltage_domains CORE -halo {1 1 1 1}
+define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# The flow table's SRAMs draw 4.4 mW each on 14.6 by 6 um. With the dense M5
+# alone they still dropped 1.0026% (top-route-11), fed from the one or two
+# core M6 straps that cross them, so their grid has its own M6 pairs every
+# 1.08 um, joined to the M7 straps above.
+define_pdn_grid -name tables -macro -cells fakeram7_64x28 -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_stripe -grid tables -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid tables -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.2
+add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M6}
+add_pdn_connect -grid tables -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -32,6 +32,8 @@ export SETUP_SLACK_MARGIN = 0
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_grt.tcl
+export RECOVER_SETUP_MARGIN = 10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 # Final report and GDS
