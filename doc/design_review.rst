@@ -121,7 +121,7 @@ covering run is in the verification plan and in ``tb/pending``.
        to 55 ps at SS when the engine's flat skew reached 120.8 ps.
      - clock tree runs ``slice-route-1``, ``slice-route-8`` and
        ``slice-route-11`` (SRAM input hold +19.4 ps at FF), and the flat skew
-       check of ``top-route-10`` (115.2 ps at SS, SRAMs included)
+       check of ``top-route-15`` (91.5 ps at SS, SRAMs included)
    * - 13
      - A single-port ``256x64`` sustains one event every two cycles, and the
        two-cycle merge figure holds only if the queue is skipped.

@@ -303,23 +303,28 @@ north slices, and the one between the two south slices, is 12 um.
 .. figure:: images/nfa_engine_final.png
    :width: 100%
 
-   The routed top of run ``top-route-3``, with the slices as their
+   The routed top of run ``top-route-19``, with the slices as their
    abstracts, ingress on the west edge, match events on the east and
    AHB-Lite on the north.
 
 The requirements ask for a top of about 2:1. With near-square slices in a
 2x2 grid, 2:1 would need a north-south spine about 480 um wide, about
 0.26 mm2 of almost empty silicon in each of eight engines. The top keeps the
-west-east spine, and its aspect (about 1.15:1) follows from the grid. This
-deviation is open.
+west-east spine, and its aspect (1.19:1, 655.8 x 550.5 um) follows from the
+grid. This deviation is open.
 
 Power and clocks
 ----------------
 
 Inside a slice the grid has M1 and M2 rails, M5 straps that also cross the
 SRAMs' M4 supply pins, and M6 straps, which are the slice's supply pins. The
-top adds M7 straps over everything, joined to the slices' M6 pins, and its
-supply pins are the M7 straps. Signals stay on M1 to M6 in a slice and M1 to
+top adds M7 straps 0.544 um wide every 2.7 um over everything (the deck
+allows an M7 line of 640 nm at most), joined to the slices' M6 pins, and its
+supply pins are the M7 straps. In the spine and the channels, M5 pairs every
+2.7 um feed the rails. Over each of the top's SRAMs, M5 straps every 1.08 um
+cross its M4 supply bars, and over the flow table's two small SRAMs, which
+draw 4.4 mW each on 14.6 by 6 um, M6 pairs every 1.08 um join those straps
+to the M7 straps (runs ``top-route-15`` to ``top-route-19`` in ``runs/``). Signals stay on M1 to M6 in a slice and M1 to
 M7 at the top.
 
 At the top, ``clk`` enters on the west edge on the spine's centre line, and
@@ -334,7 +339,10 @@ skew and slower clock edges (run ``top-route-2`` in ``runs/``). Each slice
 has a root clock gate at its clock pin. The SRAMs' 50 ps input hold is met by
 clocking the macro pins on their own branch, ahead of the registers that
 drive them, with the offset sized at the fast corner: 55 ps at SS in a slice
-and 70 ps at the top. The skew target of 120 ps is held flat, over every
+and 50 ps at the top. The merge unit's placement region is released
+before the top's tree is built, since the tree's buffers, which join no
+group, were otherwise legalized to the region's edges and its branch came
+75 ps late (``top-route-11``). The skew target of 120 ps is held flat, over every
 register and SRAM clock pin of the core clock in the top and in the four
 slices, by a check of the project's own.
 

@@ -330,3 +330,63 @@ record says otherwise. Hold is before hold repair.
      - 0
      - 14,416
      - ``signoff-slice-3.rst``
+   * - ``signoff-top-3``
+     - top
+     - sign-off, whole
+     - +7.9
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 2,114
+     - ``signoff-top-3.rst``
+   * - ``top-route-16``
+     - top
+     - GDS
+     - +10.9 (extracted)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     -
+     - ``top-route.rst``
+   * - ``signoff-top-4``
+     - top
+     - sign-off, whole
+     - +23.8
+     - 0
+     - -1.9 (FF)
+     - 0
+     - 0
+     - 2,156
+     - ``signoff-top-3.rst``
+   * - ``top-route-17``
+     - top
+     - GDS
+     - +7.7 (extracted)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     -
+     - ``top-route.rst``
+   * - ``top-route-18``
+     - top
+     - GDS
+     - +10.6 (extracted)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     -
+     - ``top-route.rst``
+   * - ``top-route-19``
+     - top
+     - GDS
+     - +14.7 (extracted)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     -
+     - ``top-route.rst``

@@ -135,6 +135,30 @@ layout, from ``build/nfa_engine/reports/final_timing.txt``::
      - +5.5
      - 0
      - 0
+   * - ``top-route-16``
+     - as 15, M7 straps 0.544 um every 2.7 um
+     - +10.9
+     - +8.5
+     - 0
+     - 0
+   * - ``top-route-17``
+     - as 16, hold margin 20 ps
+     - +7.7
+     - +5.4
+     - 0
+     - 0
+   * - ``top-route-18``
+     - as 16, slice clock pins 10 ps early instead of 20
+     - +10.6
+     - +9.1
+     - 0
+     - 0
+   * - ``top-route-19``
+     - as 16, M5 pairs every 2.7 um
+     - +14.7
+     - +6.3
+     - 0
+     - 0
 
 A scripted trunk was tried on the placed top of ``top-route-2``: three
 ``BUFx16f`` cells on the spine's centre line, 109 um apart from the west
@@ -328,3 +352,54 @@ stand for the ECO to widen. The final netlist is proved equal to the RTL
 ``corners`` and ``ir`` checks on this layout passed them all, and failed only
 on the pending row of the drop, which no longer failed; the drop and the
 flat skew have left ``signoff/pending``.
+
+M7 width, the channels' drop and the port paths
+-----------------------------------------------
+
+The whole sign-off run on ``top-route-15`` (``signoff-top-3.rst``) failed
+the deck's 640 nm limit on an M7 line's width (M7.W.2) on the 1.088 um
+straps. ``top-route-16`` draws the same metal as 0.544 um straps every
+2.7 um, with as many V6 cuts (48,203 arrays of 4 by 7 against 24,112 of 4 by
+14). Its whole run (``signoff-top-4``) passed the deck and brought the VDD
+drop to 0.539%, but failed on two items::
+
+  fail hold/func/FF: -0.001916 ns (at least 0), m_axis_tready to u_merge.out_data[55]$_DFFE_PP_/D; 4 of 6517 endpoints miss, by 0.004741 ns in all
+  fail drop/VSS: 1.0481 % (at most 1), 7.34 mV at clkbuf_leaf_21_clk (323.676, 449.55)
+
+The flow's final report had read +8.5 ps on that hold path, and the flat
+check -1.1 ps: the port paths are referred to the mean clock arrival, which
+the flow takes over the top's own registers while the sign-off command and
+the flat check take it otherwise, so a port path's hold reads up to 10 ps
+worse there than in the flow. The drop sat on a clock buffer in the 12 um
+channel between the north slices, whose rails were fed by M5 pairs every
+5.4 um.
+
+* ``top-route-17`` raised the hold margin to 20 ps. Repair could not reach
+  it on ``m_axis_tready`` to ``u_merge.out_data``, whose setup at SS bounds
+  the delay that hold repair may add, and the top's hold came out at
+  +5.4 ps. Not kept.
+* ``top-route-18`` advanced the slice clock pins by 10 ps instead of 20,
+  which moves the flat mean arrival later. The tree came out 90 ps longer,
+  and the flat check read setup -6.0 ps on the output ``s_axis_tready`` and
+  hold +0.5 ps. Not kept.
+* ``top-route-19`` keeps the 20 ps and draws the core's M5 pairs every
+  2.7 um, which doubles the feeds of the spine's and the channels' rails.
+
+From ``build/nfa_engine/reports/final_timing.txt`` of ``top-route-19``::
+
+  skew_registers_slow                20.5 ps
+  setup_wns_slow                     14.7 ps
+  hold_wns_fast                       6.3 ps
+  cells                           14228.0   (standard cells, taps and fill left out)
+  hold_buffers                     1994.0
+  slvt_share                         14.7 %
+
+and from the flat checks::
+
+  flat_setup 9.821ps PASS
+  flat_hold 2.146ps PASS
+  flat_skew 111.092ps PASS
+
+The worst flat hold is the input ``s_axis_tvalid`` into ``u_ingress.ready``.
+The layout is the same at four and at eight threads (identical DEF and
+netlist).

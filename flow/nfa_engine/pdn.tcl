@@ -9,14 +9,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # The M7 straps run over the whole die and are the top's supply pins. At
 # 0.544 um every 10.8 um the top's static drop was 2.1% against its 1% share,
-# most of it in the M6 to M7 vias, so the straps are twice as wide and twice as
-# dense, on every M6 strap of the slices and the spine. Their vias to M6 take a 78 nm cut pitch, because the default cut spacing of 34 nm breaks the 45 nm V6 spacing rule.
+# most of it in the M6 to M7 vias, so M7 carries four times the metal: 0.544 um
+# straps every 2.7 um, on every M6 strap of the slices and the spine. Straps
+# of 1.088 um every 5.4 um (top-route-15) carried as much but broke the deck's
+# 640 nm limit on an M7 line's width (M7.W.2). Their vias to M6 take a 78 nm
+# cut pitch, because the default cut spacing of 34 nm breaks the 45 nm V6
+# spacing rule.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs every 2.7 um feed the spine's and the channels' rails. At 5.4 um,
+# a clock buffer in the 12 um channel between the north slices dropped 1.048%
+# on VSS (top-route-16).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
