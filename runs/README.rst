@@ -390,3 +390,13 @@ record says otherwise. Hold is before hold repair.
      - 0
      -
      - ``top-route.rst``
+   * - ``signoff-top-5``
+     - top
+     - sign-off, whole
+     - +25.4
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 2,156
+     - ``signoff-top-3.rst``

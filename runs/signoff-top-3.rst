@@ -65,3 +65,48 @@ The deck passed, with no marker of M7.W.2 left. Setup was +23.8 ps at SS,
 the VDD drop 0.539% (3.77 mV at ``u_slice0``), and power 533.9 mW. The
 causes of the two failures and the runs that followed are in
 ``top-route.rst``.
+
+``signoff-top-5`` is the whole run on ``top-route-19`` (M5 pairs every
+2.7 um in the spine and the channels), at fourteen cores and with
+``--record`` (48 minutes). It signs off::
+
+  PASS  drc          3 of 3 items passed, 2842 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS nfa_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Excerpts of its ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup, func, SS / TT / FF
+     - +25.4 / +132.5 / +183.3 ps (worst at SS: ``u_normalizer.valid[7]`` to
+       ``u_normalizer.held_digit[0]``)
+   * - hold, func, SS / TT / FF
+     - +25.1 / +12.4 / +5.7 ps (worst at FF: ``u_ingress.entry[6].start`` to
+       the scan input of ``u_ingress.entry[5].flow[2]``)
+   * - setup, shift, SS / TT / FF
+     - +315.5 / +415.1 / +464.0 ps
+   * - clock skew and latency of the top's own registers, port register skew
+     - 27.8 ps, 665.4 ps, 15.0 ps
+   * - clock slew
+     - 28.5 ps
+   * - static IR drop, VDD / VSS
+     - 0.539% (3.77 mV, at ``u_slice0``) / 0.531% (3.72 mV, at
+       ``u_slice1``), at most 1%
+   * - power on ``test=workload``
+     - 534.0 mW, of which SRAMs and slices 529.5 mW, clock 2.5 mW, leakage
+       0.7 mW
+   * - mutants
+     - 26 of 30 (86.7%), 19 of 20 in control logic
+   * - coverage
+     - 99.4% of lines, 99.3% of branches
+   * - cells
+     - 9,486 synthesized, 14,241 placed, 2,156 um2 of cells; 268,380 in all
+       levels
+
+The deck again ran on 740 of the die's 3,696 windows, and 536,154 markers
+lie in the 16 rules that stock blocks break too. ``runs/signoff.csv`` holds
+this run's figures.
