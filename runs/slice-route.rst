@@ -154,3 +154,28 @@ From ``build/nfa_slice/reports/final_timing.txt`` of ``slice-route-11``::
 Its first global route still left 2 tracks over, which the router's later
 rounds cleared.
 
+
+Hand-off views by corner
+------------------------
+
+The levels section of the sign-off command's help (version 1.6d) warns that
+views written with several corners loaded all carry the slow clock-to-output.
+The abstract stage writes each corner's view of the slice in a session of its
+own, from the SDC without driving cells. A reading of the three views of
+``slice-route-11`` (``build/nfa_slice/abstract/nfa_slice_{fast,typ,slow}.lib``;
+for each output's rising-edge arc, the smallest entry of its first delay
+table) gave, over the 73 clock-to-output arcs::
+
+  smallest   fast 289.7 ps   typ 364.4 ps   slow 493.6 ps
+  median     fast 298.3 ps                  slow 511.3 ps
+  arcs on which fast is not below slow: 0
+
+Run ``signoff-top-5`` on these views reads cells as 2.02 times as long at
+slow as at fast in both modes (its corners check).
+
+A one-off timing session of ``top-route-19``, whose script is not kept in
+the repository, read the sign-off command's SS parasitics once for both
+corners and then once a corner (``read_spef -corner``). Both gave the same
+worst slacks (setup SS +21.64 ps, hold FF +5.71 ps, hold SS +25.11 ps,
+setup FF +173.88 ps), so the flow's reading of the parasitics once is not
+what separates its figures from sign-off's; the extraction is.
