@@ -24,3 +24,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x256 = 1.4  # per macro at full activity
+
+[[goal]]
+figure = "die_area_um2"
+max = 76640                     # the outline that 58% utilization gives at the RTL freeze (317.844 x 241.110 um)
