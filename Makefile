@@ -88,7 +88,7 @@ $(call RUN_SCRIPT,flow/common/write_def.tcl,$(2)_def) ODB_FILE=$(abspath $(BUILD
 mv $(BUILD)/$(2).odb.tmp $(BUILD)/$(2).odb
 endef
 
-.PHONY: all synth floorplan place cts grt route final abstract blocks report check check-fails picture clean FORCE
+.PHONY: all synth floorplan place cts grt route final abstract blocks report check check-fails check-aspect-fails picture clean FORCE
 all: final check abstract
 
 synth: $(BUILD)/synth/synth.v
@@ -279,9 +279,24 @@ $(BUILD)/abstract/$(LEVEL).lef: $(STAMPS)/abstract
 	@grep -h -A3 "max_clock_tree_path" $(BUILD)/abstract/$(LEVEL)_slow.lib | grep -m1 values
 
 # Floorplan and scan targets of the placed design
+# The specification asks for a top of about 2:1, taken here as 1.8:1 to 2.2:1.
+# The die's aspect also goes to the project's checks, where the pending list can hold its miss.
+CHECK_ASPECT_nfa_engine := 2.0:0.2
 check: $(BUILD)/place.odb
+	mkdir -p build/checks
 	$(call RUN_SCRIPT,flow/common/check_floorplan.tcl,check_floorplan) ODB_FILE=$(abspath $(BUILD)/place.odb) \
-	  CHECK_OUTLINE=$(abspath $(BUILD)/outline.json) | grep "^check"
+	  CHECK_OUTLINE=$(abspath $(BUILD)/outline.json) CHECK_ASPECT=$(CHECK_ASPECT_$(LEVEL)) \
+	  CHECK_PENDING=$(abspath signoff/pending) \
+	  $(if $(CHECK_ASPECT_$(LEVEL)),CHECK_RESULT=$(abspath build/checks/$(LEVEL)_aspect.txt)) | grep "^check"
+
+# Show that the aspect's miss fails the check without its pending row
+check-aspect-fails: $(BUILD)/place.odb
+	if $(call RUN_SCRIPT,flow/common/check_floorplan.tcl,check_aspect_unlisted) ODB_FILE=$(abspath $(BUILD)/place.odb) \
+	  CHECK_OUTLINE=$(abspath $(BUILD)/outline.json) CHECK_ASPECT=$(CHECK_ASPECT_$(LEVEL)) CHECK_PENDING=/dev/null \
+	  > $(BUILD)/check_aspect_unlisted.txt 2>&1; then \
+	  echo "check-aspect-fails: the floorplan check passed an unlisted aspect miss"; exit 1; fi
+	grep "^check aspect .*MISS" $(BUILD)/check_aspect_unlisted.txt
+	@echo "check-aspect-fails: the floorplan check failed on the unlisted aspect miss, as it must"
 
 # Show that the check fails on a design that misses its targets
 check-fails: $(BUILD)/place.odb
@@ -321,6 +336,7 @@ include checks/physical.mk
 SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory LEVEL=nfa_slice all" \
   "$(MAKE) --no-print-directory LEVEL=nfa_engine all" \
+  "$(MAKE) --no-print-directory LEVEL=nfa_engine check-aspect-fails" \
   "signoff run signoff/nfa_slice.toml" \
   "signoff run signoff/nfa_engine.toml" \
   "$(MAKE) --no-print-directory four-state" \
@@ -357,7 +373,20 @@ ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout
 	@echo "ci: every step passed"
 
-ci-function: $(foreach level,$(CI_LEVELS),ci-bench-$(level)) ci-mutants
+ci-function: repo-files repo-files-fails $(foreach level,$(CI_LEVELS),ci-bench-$(level)) ci-mutants
+
+# Tracked files: no empty file outside the pending lists, no shell specials in a name
+.PHONY: repo-files repo-files-fails
+repo-files:
+	@echo "== tracked files"
+	python3 checks/repo_files.py .
+
+repo-files-fails:
+	@echo "== tracked files, with a stray empty file named by a glob"
+	sh tests/cases/stray_glob_file.sh $(CI_DIR)/stray_clone
+	if python3 checks/repo_files.py $(CI_DIR)/stray_clone; then \
+	  echo "ci: the file check passed a stray empty file"; exit 1; fi
+	rm -rf $(CI_DIR)/stray_clone
 
 # Mutants over the whole RTL, which the top's bench covers
 ci-mutants: ci-bench-nfa_engine
@@ -381,6 +410,7 @@ ci-layout-$(1):
 	@echo "== layout of $(1)"
 	$(MAKE) --no-print-directory LEVEL=$(1) all
 	$(if $(filter nfa_slice,$(1)),$(MAKE) --no-print-directory LEVEL=$(1) check-fails)
+	$(if $(CHECK_ASPECT_$(1)),$(MAKE) --no-print-directory LEVEL=$(1) check-aspect-fails)
 	if python3 flow/common/check_layout.py tests/cases/route_timing_negative.txt $(1) /dev/null; then \
 	  echo "ci: the layout check passed tests/cases/route_timing_negative.txt"; exit 1; fi
 	python3 flow/common/check_layout.py build/$(1)/reports/final_timing.txt $(1) signoff/pending \

@@ -7,7 +7,8 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below has its failing case, its fix (now in the plan and
 the interface specification) and the bench run, test or flow run that covers
 it. A second reading of the plan added the cases R1 to R4. The status of each
-covering run is in the verification plan and in ``tb/pending``.
+covering run is in the verification plan, and every target that is not met
+stands in ``signoff/pending`` with its figure and cause.
 
 .. list-table::
    :header-rows: 1

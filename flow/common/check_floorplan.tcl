@@ -69,6 +69,42 @@ set placed [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set ceiling [setting CHECK_PLACED_UTILIZATION_MAX]
 report placed_utilization [expr {$placed <= $ceiling}] [format "%.2f%% of the core after scan and repair (at most %s%%)" $placed $ceiling]
 
+# Die aspect against the specification
+# A level with no aspect target only reports its own. A miss that the pending
+# list names stays open and is not counted, and a row for a met target is a miss.
+set aspect [expr {max([um [$die dx]], [um [$die dy]]) / min([um [$die dx]], [um [$die dy]])}]
+set aspect_text [format "%.2f:1 (%.3f x %.3f um)" $aspect [um [$die dx]] [um [$die dy]]]
+if {[info exists ::env(CHECK_ASPECT)] && $::env(CHECK_ASPECT) ne ""} {
+  lassign [split $::env(CHECK_ASPECT) :] aspect_target aspect_tolerance
+  set aspect_met [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}]
+  set aspect_key "[$block getName]_aspect"
+  set listed 0
+  if {[info exists ::env(CHECK_PENDING)] && [file exists $::env(CHECK_PENDING)]} {
+    set handle [open $::env(CHECK_PENDING)]
+    foreach row [split [read $handle] "\n"] {
+      if {[lindex $row 0] eq $aspect_key} {
+        set listed 1
+      }
+    }
+    close $handle
+  }
+  set aspect_text "$aspect_text, target $aspect_target:1 +- $aspect_tolerance"
+  if {$aspect_met && $listed} {
+    report aspect 0 "$aspect_text, met but listed as $aspect_key in the pending list"
+  } elseif {!$aspect_met && $listed} {
+    puts [format "check %-22s %s  %s" aspect OPEN "$aspect_text, listed as $aspect_key"]
+  } else {
+    report aspect $aspect_met $aspect_text
+  }
+  if {[info exists ::env(CHECK_RESULT)]} {
+    set handle [open $::env(CHECK_RESULT) w]
+    puts $handle [format "%s %.3f %s" $aspect_key $aspect [expr {$aspect_met ? "PASS" : "MISS"}]]
+    close $handle
+  }
+} else {
+  puts [format "check %-22s %s  %s" aspect INFO "$aspect_text, no target at this level"]
+}
+
 # Macro orientation, legality and channels
 set rules [setting CHECK_MACROS]
 set orient_misses {}
