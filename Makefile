@@ -327,6 +327,7 @@ include checks/scan_flush.mk
 include checks/four_state.mk
 include checks/activity.mk
 include checks/physical.mk
+include checks/feasibility.mk
 
 # Sign-off
 # Rebuilds both levels to GDS, runs the sign-off command on the slice and then

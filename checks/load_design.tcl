@@ -39,9 +39,12 @@ if {[info exists ::env(CHECK_BLOCK_SPEFS)]} {
 
 # Constrain the mode against the built tree
 # The port budgets follow the mean clock arrival, so the tree must be known when the SDC is read.
+# CHECK_SDC may list several files, read in order, such as a period ahead of the mode's SDC.
 unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
+foreach sdc $::env(CHECK_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # Refuse a file that missed its nets

@@ -1,7 +1,11 @@
 # Engine constraints, functional mode
 
 # Clocks
-create_clock -name clk -period 694 [get_ports clk]
+# A constraint file read ahead of this one can set core_period, in ps, to retime the core.
+if {![info exists ::core_period]} {
+  set ::core_period 694
+}
+create_clock -name clk -period $::core_period [get_ports clk]
 create_clock -name hclk -period 1250 [get_ports hclk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -82,12 +86,12 @@ set_output_delay {*}$fabric -min 0 $fabric_scan_outputs
 
 # Resets
 # rst_n and hresetn are asynchronous and each reaches only reset synchronizers of its own domain, which clear at once and release on their own clock, so they are bounded by one core period and have no hold check.
-set_max_delay 694 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Clock crossings
 # clk and hclk are asynchronous, and every path between them ends in a synchronizer or in data that a synchronized request or acknowledge qualifies, so each direction is bounded by one core period with no hold check.
-set_max_delay 694 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 694 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

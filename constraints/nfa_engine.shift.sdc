@@ -1,6 +1,11 @@
 # Engine constraints, scan shift mode
 
 # Clocks
+# The function mode's core period bounds the resets and crossings below, and a
+# constraint file read ahead of this one can set it, in ps.
+if {![info exists ::core_period]} {
+  set ::core_period 694
+}
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -56,12 +61,12 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # Resets
 # rst_n and hresetn are asynchronous and each reaches only reset synchronizers of its own domain, which clear at once and release on their own clock, so they are bounded by one core period and have no hold check.
-set_max_delay 694 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Clock crossings
 # No chain mixes clocks, and the functional crossings stay asynchronous while shifting, so each direction keeps the functional bound of one core period with no hold check.
-set_max_delay 694 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 694 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -1,7 +1,11 @@
 # Pattern slice, function mode
 
 # Core clock
-create_clock -name clk -period 694 [get_ports clk]
+# A constraint file read ahead of this one can set core_period, in ps, to retime the core.
+if {![info exists ::core_period]} {
+  set ::core_period 694
+}
+create_clock -name clk -period $::core_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -45,16 +49,32 @@ if {![info exists ::timing_views] || !$::timing_views} {
 set_load 4 [all_outputs]
 
 # Spine interface
-# Every port is registered on both sides. The spine's side takes 400 ps of the
-# period for its register and wire, which leaves the slice 274 ps after 20 ps of uncertainty.
-set spine_side 400
+# Every port is registered on both sides. At the base revision's 694 ps the
+# spine's side takes 400 ps each way, which leaves the slice 274 ps after 20 ps
+# of uncertainty. At a shorter period the spine's side is what the routed top
+# takes, found at 666 ps as the port delay at which the slice's own check of a
+# pin gives the slack that the top sees there on the slice's views. The latest
+# input needs 369 ps (pair_byte1[5] of u_slice1), the latest output 386 ps
+# (scan_out[2] of u_slice2), and event_valid 461 ps, because it feeds the merge
+# unit's grant through five buffers and eight levels of logic. Each is rounded
+# up to 5 ps, and the slice keeps the rest of the period.
+if {$::core_period < 694} {
+  set spine_inputs 370
+  set spine_outputs 390
+  set spine_events 465
+} else {
+  set spine_inputs 400
+  set spine_outputs 400
+  set spine_events 400
+}
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 foreach inputs [list $pair_inputs $config_inputs $event_inputs $control_inputs $scan_inputs] {
-  set_input_delay {*}$outside -max $spine_side $inputs
+  set_input_delay {*}$outside -max $spine_inputs $inputs
   set_input_delay {*}$outside -min 0 $inputs
 }
-foreach outputs [list $pair_outputs $event_outputs $control_outputs $scan_outputs] {
-  set_output_delay {*}$outside -max $spine_side $outputs
+foreach {outputs budget} [list $pair_outputs $spine_outputs $event_outputs $spine_events \
+  $control_outputs $spine_outputs $scan_outputs $spine_outputs] {
+  set_output_delay {*}$outside -max $budget $outputs
   set_output_delay {*}$outside -min 0 $outputs
 }

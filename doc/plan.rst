@@ -378,5 +378,7 @@ and a buffered broadcast of up to 190 um to the farthest slice pin, 140 to
 250 ps, which leaves more than 100 ps. The slice's side takes 274 ps: a pin
 sits at most about 50 um from its capture register, and buffer, wire and
 setup take 100 to 140 ps. The slice's constraints give every port 400 ps
-from the mean clock arrival, and the same split holds at 666 ps with 372 ps
-for the spine.
+from the mean clock arrival. At 666 ps the spine's side is taken from the
+routed top instead: 370 ps to the slice inputs, 390 ps from the outputs and
+465 ps from the event outputs, which feed the merge unit's grant. The
+feasibility record in ``runs/`` shows how these were measured.
