@@ -144,6 +144,50 @@ full rows, even with ``-skip_cell_moves``, and they alone break the 3% limit
 unless the ECO frees room from fill first. In the slice, sizing does not close the
 event outputs at 181 ps: it gains 25 ps and stops 22.5 ps short.
 
+Fix for each class
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Fix
+     - Evidence
+   * - spine (33 endpoints, -13.3 ps)
+     - sizing and Vt swap in the top's ECO
+     - the paths are almost all cell delay (519 of 527 ps on the worst), half
+       their cells or fewer are SLVT and few are at their largest size, and
+       the trial took the class to -1.3 ps on two ``flow_partial`` endpoints
+       with 70 cells
+   * - slice ports at the top (``event_valid`` to ``u_merge.grant``, -8.3 ps)
+     - an RTL change, so that the grant no longer starts at the slice's pin
+     - the path has 15 cells, 9 of them SLVT already, and 400 ps of cell
+       delay after a wire across half the die, so the spine's side needs
+       461 ps and leaves the slice 181 ps
+   * - slice ports in the slice (event outputs, 47 endpoints, -46.7 ps at
+       181 ps)
+     - the same RTL change, which gives the event outputs the spine's side of
+       the other event outputs (412 to 437 ps), then sizing in the slice's
+       ECO
+     - each path is a flop, an inverter and an output buffer, and sizing
+       gained 25 ps, so the slice meets about 205 ps but never 181 ps
+   * - top ports (two endpoints, -3.6 ps on the views)
+     - sizing and buffering in the top's ECO
+     - the paths are mostly LVT and RVT buffers, and the trial closed them
+   * - hold at FF, shift mode, SRAM paths, crossings, inside a slice
+     - none needed
+     - no failing endpoint in any view
+
+The RTL change adds a slice output that is asserted one cycle ahead of
+``event_valid`` from a register of its own. The merge unit registers it next
+to its grant, so the grant's next state starts at a spine register that is
+equal to ``event_valid`` in every cycle, and the event ports only load the
+queue entries and counters. Match latency and the event rate are unchanged.
+
+The top's trial also shows that an ECO must not let the legalizer shift
+neighbouring cells, which would break the 3% limit by itself. The rounds
+lock every cell that they do not change around detailed placement.
+
 Unchecked
 ---------
 
