@@ -35,7 +35,7 @@ set pair_inputs [get_ports {pair_valid pair_first pair_start pair_count[*] pair_
 set pair_outputs [get_ports pair_credit]
 set config_inputs [get_ports {cfg_valid cfg_addr[*] cfg_wdata[*] cfg_clear}]
 set event_inputs [get_ports event_credit]
-set event_outputs [get_ports {event_valid event_flow[*] event_position[*] event_offset[*]}]
+set event_outputs [get_ports {event_next event_valid event_flow[*] event_position[*] event_offset[*]}]
 set control_inputs [get_ports {reset wake}]
 set control_outputs [get_ports busy]
 set scan_inputs [concat $scan_enable [get_ports {scan_in[*]}]]

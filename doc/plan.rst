@@ -142,9 +142,16 @@ slices, because a vector computed under the old tables means nothing under
 the new ones. The save and restore registers sit in the context band and move
 each 256-bit word across the A row as two 128-bit halves over two cycles.
 
-The merge unit keeps a queue of four events for each slice, returns event
+The merge unit keeps a queue of five events for each slice, returns event
 credits as it takes from them, takes the four round robin, adds the slice
-number, and queues events in a ``256x64`` ahead of ``m_axis``. The queue is
+number, and queues events in a ``256x64`` ahead of ``m_axis``. An event credit
+passes five registers on its way round (the slice's drain, its event port, the
+merge entry, the credit port and the slice's credit capture), so five credits
+let a slice alone send an event every cycle. The merge unit picks its next
+grant one cycle ahead, from a register that takes each slice's ``event_next``,
+which the slice raises a cycle before ``event_valid``. The grant logic then
+starts beside the merge unit and not at a slice pin across the die, and the
+event ports only load the queue entries. The queue is
 single-port, so it sustains one event every two cycles, and a register bypass
 carries an event past it when it is empty. A full queue withholds event
 credits, which stalls the slices and, through the pair credits, ingress.
@@ -208,6 +215,10 @@ combinational path crosses the partition boundary.
      - in
      - 1
      - a table write was accepted: clear vectors and valid bits
+   * - ``event_next``
+     - out
+     - 1
+     - ``event_valid`` of the next cycle, from a register of its own
    * - ``event_valid``, ``event_flow[5:0]``, ``event_position[10:0]``,
        ``event_offset[44:0]``
      - out
@@ -216,7 +227,7 @@ combinational path crosses the partition boundary.
    * - ``event_credit``
      - in
      - 1
-     - one pulse an event taken by the merge unit, 4 credits
+     - one pulse an event taken by the merge unit, 5 credits
    * - ``busy``
      - out
      - 1

@@ -137,6 +137,7 @@ module nfa_engine
   logic                                slice_next_valid;
   logic [FLOW_BITS-1:0]                slice_next_flow;
   logic [SLICES-1:0]                   slice_busy;
+  logic [SLICES-1:0]                   slice_event_next;
   logic [SLICES-1:0]                   slice_event_valid;
   logic [SLICES-1:0][FLOW_BITS-1:0]    slice_event_flow;
   logic [SLICES-1:0][POSITION_BITS-1:0] slice_event_position;
@@ -373,6 +374,7 @@ module nfa_engine
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
     .cfg_clear      (cfg_clear),
+    .event_next     (slice_event_next[0]),
     .event_valid    (slice_event_valid[0]),
     .event_flow     (slice_event_flow[0]),
     .event_position (slice_event_position[0]),
@@ -404,6 +406,7 @@ module nfa_engine
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
     .cfg_clear      (cfg_clear),
+    .event_next     (slice_event_next[1]),
     .event_valid    (slice_event_valid[1]),
     .event_flow     (slice_event_flow[1]),
     .event_position (slice_event_position[1]),
@@ -435,6 +438,7 @@ module nfa_engine
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
     .cfg_clear      (cfg_clear),
+    .event_next     (slice_event_next[2]),
     .event_valid    (slice_event_valid[2]),
     .event_flow     (slice_event_flow[2]),
     .event_position (slice_event_position[2]),
@@ -466,6 +470,7 @@ module nfa_engine
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
     .cfg_clear      (cfg_clear),
+    .event_next     (slice_event_next[3]),
     .event_valid    (slice_event_valid[3]),
     .event_flow     (slice_event_flow[3]),
     .event_position (slice_event_position[3]),
@@ -481,6 +486,7 @@ module nfa_engine
     .clk            (clk),
     .reset          (core_reset),
     .scan_en        (scan_en),
+    .event_next     (slice_event_next),
     .event_valid    (slice_event_valid),
     .event_flow     (slice_event_flow),
     .event_position (slice_event_position),

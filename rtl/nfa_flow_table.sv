@@ -53,7 +53,6 @@ module nfa_flow_table
   logic                   wanted_zero;
   logic                   quick;
   logic [FLOWS-1:0]       flow_partial;
-  logic                   forward;
   logic                   read;
   logic                   write;
   logic [FLOW_BITS-1:0]   address;
@@ -96,9 +95,9 @@ module nfa_flow_table
   end
 
   // Share the port between prefetch and write-back
-  // A record still waiting to be written is forwarded instead of read, so the read never sees a stale word.
-  assign forward = pending & (pending_flow == wanted_flow);
-  assign read = wanted & ~wanted_zero & (state == EMPTY) & ~forward;
+  // A write-back is pending only in the cycle after a consume, when nothing is wanted, so it is written at
+  // once and the next read of its flow sees the new word.
+  assign read = wanted & ~wanted_zero & (state == EMPTY);
   assign write = pending & ~read;
   assign address = write ? pending_flow : wanted_flow;
   assign low_word = pending_offset[LOW_BITS-1:0];
@@ -135,9 +134,7 @@ module nfa_flow_table
     end else begin
       case (state)
         EMPTY: begin
-          if (forward & wanted & ~wanted_zero) begin
-            state <= FULL;
-          end else if (read) begin
+          if (read) begin
             state <= READING;
             read_valid <= flow_valid[wanted_flow];
           end
@@ -156,7 +153,7 @@ module nfa_flow_table
 
   // Hold the prefetched record
   // Open the gate on every returning read, since a consumed record is simply dropped
-  assign hold_load = ((state == EMPTY) & wanted & ~wanted_zero & forward) | (state == READING);
+  assign hold_load = state == READING;
 
   nfa_clock_gate u_gate_hold (
     .clk         (clk),
@@ -166,15 +163,9 @@ module nfa_flow_table
   );
 
   always_ff @(posedge hold_clock) begin
-    if (state == READING) begin
-      hold_offset <= read_offset;
-      hold_phase <= read_phase;
-      hold_digit <= read_digit;
-    end else begin
-      hold_offset <= pending_offset;
-      hold_phase <= pending_phase;
-      hold_digit <= pending_digit;
-    end
+    hold_offset <= read_offset;
+    hold_phase <= read_phase;
+    hold_digit <= read_digit;
   end
 
   // Answer at once for a flow never written, or one started afresh that holds no escape

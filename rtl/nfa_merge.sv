@@ -8,6 +8,7 @@ module nfa_merge
   input  logic                                scan_en,
 
   // Slice events
+  input  logic [SLICES-1:0]                   event_next,
   input  logic [SLICES-1:0]                   event_valid,
   input  logic [SLICES-1:0][FLOW_BITS-1:0]    event_flow,
   input  logic [SLICES-1:0][POSITION_BITS-1:0] event_position,
@@ -25,10 +26,18 @@ module nfa_merge
 
   localparam int EVENT_BITS = FLOW_BITS + POSITION_BITS + OFFSET_BITS;
   localparam int QUEUE_WORDS = 256;
+  localparam int ENTRY_BITS = $clog2(EVENT_CREDITS);
+  localparam int COUNT_BITS = $clog2(EVENT_CREDITS + 1);
+  localparam logic [ENTRY_BITS-1:0] LAST_ENTRY = ENTRY_BITS'(EVENT_CREDITS - 1);
+
+  function automatic logic [ENTRY_BITS-1:0] next_entry(input logic [ENTRY_BITS-1:0] entry);
+    next_entry = (entry == LAST_ENTRY) ? '0 : entry + 1'b1;
+  endfunction
 
   logic [EVENT_BITS-1:0] slice_queue [SLICES][EVENT_CREDITS];
-  logic [2:0]            slice_write [SLICES];
-  logic [2:0]            slice_read [SLICES];
+  logic [ENTRY_BITS-1:0] slice_write [SLICES];
+  logic [ENTRY_BITS-1:0] slice_read [SLICES];
+  logic [COUNT_BITS-1:0] slice_count [SLICES];
   logic [SLICES-1:0]     head_valid;
   logic [EVENT_BITS-1:0] head_data [SLICES];
 
@@ -37,6 +46,7 @@ module nfa_merge
   logic [SLICES-1:0]     grant;
   logic [SLICES-1:0]     grant_next;
   logic [SLICES-1:0]     head_valid_next;
+  logic [SLICES-1:0]     arriving;
   logic [SLICES-1:0]     single;
   logic [1:0]            chosen;
   logic                  any;
@@ -75,7 +85,7 @@ module nfa_merge
       logic                  clock;
       logic [EVENT_BITS-1:0] content;
 
-      assign enable = event_valid[s] & (slice_write[s][1:0] == 2'(j));
+      assign enable = event_valid[s] & (slice_write[s] == ENTRY_BITS'(j));
 
       nfa_clock_gate u_gate (
         .clk         (clk),
@@ -93,31 +103,44 @@ module nfa_merge
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        slice_write[s] <= 3'd0;
-        slice_read[s] <= 3'd0;
+        slice_write[s] <= '0;
+        slice_read[s] <= '0;
+        slice_count[s] <= '0;
         event_credit[s] <= 1'b0;
       end else begin
         if (event_valid[s]) begin
-          slice_write[s] <= slice_write[s] + 3'd1;
+          slice_write[s] <= next_entry(slice_write[s]);
         end
         if (take & grant[s]) begin
-          slice_read[s] <= slice_read[s] + 3'd1;
+          slice_read[s] <= next_entry(slice_read[s]);
         end
+        slice_count[s] <= slice_count[s] + COUNT_BITS'(event_valid[s]) - COUNT_BITS'(take & grant[s]);
         event_credit[s] <= take & grant[s];
       end
     end
 
-    assign head_valid[s] = (slice_write[s] != slice_read[s]);
-    assign single[s] = (slice_write[s] - slice_read[s] == 3'd1);
+    assign head_valid[s] = (slice_count[s] != '0);
+    assign single[s] = (slice_count[s] == COUNT_BITS'(1));
 
-    assign head_data[s] = slice_queue[s][slice_read[s][1:0]];
+    assign head_data[s] = slice_queue[s][slice_read[s]];
+  end
+
+  // Register the slices' announcements
+  // A slice raises event_next one cycle ahead of event_valid, so this copy equals event_valid in every cycle
+  // and the grant below starts at a register beside it instead of at a slice pin.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arriving <= '0;
+    end else begin
+      arriving <= event_next;
+    end
   end
 
   // Pick a slice in turn
   // The choice is made one cycle ahead from the next state of the queues, so that it leaves a register.
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
-      head_valid_next[k] = event_valid[k] | (head_valid[k] & ~(take & grant[k] & single[k]));
+      head_valid_next[k] = arriving[k] | (head_valid[k] & ~(take & grant[k] & single[k]));
     end
     turn_next = take ? chosen + 2'd1 : turn;
     grant_next = '0;

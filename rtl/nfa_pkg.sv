@@ -14,8 +14,10 @@ package nfa_pkg;
   localparam int POSITION_BITS = 11;
 
   // Credits between the spine and each slice
+  // Event credits cover the loop of five registers (drain, event port, merge entry, credit port and credit
+  // capture), so that a slice alone can send an event every cycle.
   localparam int PAIR_CREDITS = 12;
-  localparam int EVENT_CREDITS = 4;
+  localparam int EVENT_CREDITS = 5;
 
   // Configuration bus word address within one slice's tables
   localparam int CFG_ADDR_BITS = 9;

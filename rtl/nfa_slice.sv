@@ -26,6 +26,7 @@ module nfa_slice
   input  logic [WORD_BITS-1:0]     cfg_wdata,
   input  logic                     cfg_clear,
 
+  output logic                     event_next,
   output logic                     event_valid,
   output logic [FLOW_BITS-1:0]     event_flow,
   output logic [POSITION_BITS-1:0] event_position,
@@ -146,7 +147,7 @@ module nfa_slice
     .wake(wake),
     .busy(busy_register),
     .credits_outstanding(credits_outstanding),
-    .outputs_active(pair_credit | event_valid | busy_register),
+    .outputs_active(pair_credit | event_next | event_valid | busy_register),
     .reset_central(reset_central),
     .reset_group(reset_group),
     .enable(gate_enable)
@@ -308,6 +309,7 @@ module nfa_slice
     .drain(drain),
     .tags_free(tags_free),
     .event_credit(event_credit),
+    .event_next(event_next),
     .event_valid(event_valid),
     .event_flow(event_flow),
     .event_position(event_position),

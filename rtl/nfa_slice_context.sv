@@ -147,8 +147,10 @@ module nfa_slice_context
   assign target_flow = demand ? read_flow : normal_flow;
 
   // Share the context port
-  // Every fetch reads the store, and the source is decided beside the read.
-  assign save_write = (save_state == SAVE_WRITE) & (restore_state != RESTORE_LOW);
+  // Every fetch reads the store, and the source is decided beside the read. A save never meets the restore's
+  // low half. The switch that starts it commits while the restore register holds or starts a fetch, and no
+  // fetch starts while it writes.
+  assign save_write = save_state == SAVE_WRITE;
   assign start = (restore_state == RESTORE_EMPTY) & target_valid & (save_state != SAVE_WRITE) & ~table_clear;
 
   assign announce_pop = start & ~demand & announce_waiting;
@@ -219,7 +221,7 @@ module nfa_slice_context
       if (update_switch) begin
         save_next = SAVE_WRITE;
       end
-    end else if (save_write) begin
+    end else begin
       save_next = SAVE_IDLE;
     end
   end

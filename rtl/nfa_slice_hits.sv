@@ -28,6 +28,7 @@ module nfa_slice_hits
   output logic                         tags_free,
 
   input  logic                         event_credit,
+  output logic                         event_next,
   output logic                         event_valid,
   output logic [FLOW_BITS-1:0]         event_flow,
   output logic [POSITION_BITS-1:0]     event_position,
@@ -84,6 +85,7 @@ module nfa_slice_hits
   logic [CREDIT_BITS-1:0]      credits;
   logic [CREDIT_BITS-1:0]      credits_next;
   logic                        move_out;
+  logic [GROUPS-1:0]           drain_next;
 
   // Keep the pair whose hits become visible
   always_ff @(posedge clock) begin
@@ -198,6 +200,7 @@ module nfa_slice_hits
   end
 
   assign credits_next = credits - CREDIT_BITS'(move_out) + CREDIT_BITS'(credit_in);
+  assign drain_next = winner & {GROUPS{found & (credits_next != 0)}};
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -212,7 +215,17 @@ module nfa_slice_hits
     if (reset) begin
       drain <= '0;
     end else begin
-      drain <= winner & {GROUPS{found & (credits_next != 0)}};
+      drain <= drain_next;
+    end
+  end
+
+  // Announce the event port one cycle ahead
+  // The merge unit picks its next grant from this copy, so that the grant never starts at the event port.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      event_next <= 1'b0;
+    end else begin
+      event_next <= |drain_next;
     end
   end
 

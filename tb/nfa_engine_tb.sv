@@ -146,7 +146,9 @@ module nfa_engine_tb;
   bit [63:0] last_data = '0;
   int last_resets = 0;
   longint accesses = 0;
-  bit shared_active = 1'b0;
+  bit burst_active = 1'b0;
+  longint burst_first = -1;
+  longint burst_last = -1;
   longint shared_first = -1;
   longint shared_last = -1;
   int shared_events = 0;
@@ -255,8 +257,8 @@ module nfa_engine_tb;
       last_resets = board.core_resets;
 
       if (rst_n && m_tvalid && m_tready) begin
-        if (shared_active)
-          time_shared_event();
+        if (burst_active)
+          time_burst_event();
         board.take_event(m_tdata);
       end
     end
@@ -1155,9 +1157,12 @@ module nfa_engine_tb;
     sink.mode = SINK_ALWAYS;
   endtask
 
-  // Count an event taken while events of two or more slices are still owed
-  function automatic void time_shared_event();
+  // Time an event of a burst, and count it as shared while two or more slices owe events
+  function automatic void time_burst_event();
     int owing;
+    if (burst_first < 0)
+      burst_first = cycle;
+    burst_last = cycle;
     owing = 0;
     for (int s = 0; s < SLICES; s++)
       if (model.expected[s].size() > 0)
@@ -1171,11 +1176,13 @@ module nfa_engine_tb;
   endfunction
 
   // Send one byte that completes 112 patterns of slice 0, or 160 of all slices, and time the events leaving
-  // With m_axis_tready high the merge queue stays empty, so one event must leave every cycle while two or more
-  // slices owe events. A slice alone is held back by its own credits, for which the interface gives no rate.
+  // With m_axis_tready high the merge queue stays empty, so one event must leave every cycle. A window runs
+  // from the cycle of its first event taken to that of its last, both counted. The window of one slice holds
+  // all 112 events and must be exactly 112 cycles long. That of four slices holds the events taken while two
+  // or more slices owe events (at least 48), and may exceed its event count by 2 cycles for its ends.
   task automatic event_rate();
-    longint first_cycle;
     longint target;
+    longint window;
     int count;
     load(slot_tables());
     set_enable(1'b1);
@@ -1184,26 +1191,34 @@ module nfa_engine_tb;
       wait_cycles(100);
       count = round % 2 ? 160 : 112;
       target = board.events_taken + count;
+      burst_first = -1;
+      burst_last = -1;
       shared_first = -1;
       shared_last = -1;
       shared_events = 0;
-      shared_active = round % 2;
+      burst_active = 1'b1;
       send(50 + round, 1'b1, round % 2 ? "w" : "v");
-      wait (board.events_taken > target - count);
-      first_cycle = cycle;
       wait (board.events_taken >= target);
-      shared_active = 1'b0;
+      burst_active = 1'b0;
+      window = burst_last - burst_first + 1;
+
+      // Check one slice's burst
       if (round % 2 == 0) begin
-        note($sformatf("streams: 112 events of one slice in %0d cycles", cycle - first_cycle));
-      end else begin
-        note($sformatf("streams: 160 events of four slices in %0d cycles, %0d in %0d cycles with two or more owing",
-                       cycle - first_cycle, shared_events, shared_last - shared_first + 1));
-        if (shared_events < 48)
-          fail($sformatf("event rate: only %0d events with two or more slices owing", shared_events));
-        else if (shared_last - shared_first + 1 > shared_events + 2)
-          fail($sformatf("event rate: %0d events in %0d cycles with the merge queue empty, fewer than one a cycle",
-                         shared_events, shared_last - shared_first + 1));
+        note($sformatf("streams: 112 events of one slice in %0d cycles", window));
+        if (window > count)
+          fail($sformatf("event rate: %0d events of one slice in %0d cycles with the merge queue empty, fewer than one a cycle",
+                         count, window));
+        continue;
       end
+
+      // Check the shared part of a four-slice burst
+      note($sformatf("streams: 160 events of four slices in %0d cycles, %0d in %0d cycles with two or more owing",
+                     window, shared_events, shared_last - shared_first + 1));
+      if (shared_events < 48)
+        fail($sformatf("event rate: only %0d events with two or more slices owing", shared_events));
+      else if (shared_last - shared_first + 1 > shared_events + 2)
+        fail($sformatf("event rate: %0d events in %0d cycles with the merge queue empty, fewer than one a cycle",
+                       shared_events, shared_last - shared_first + 1));
     end
     wait_idle();
   endtask
