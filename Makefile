@@ -35,10 +35,9 @@ DESIGN_JSON := $(firstword $(wildcard designs/$(LEVEL).json) design.json)
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SYNTH_VT ?= RVT LVT
 
-# Registers that synthesis must not clock-gate
-# The merge unit's output word loads on m_axis_tready, which arrives 300 ps
-# into the cycle, too late for a gate clocked ahead of the spine's registers.
-SYNTH_UNGATED_nfa_engine := u_merge.out_data*
+# Registers that synthesis must not clock-gate, by level
+# A register whose enable arrives late from a port keeps its multiplexer. No
+# level has one since the merge unit's output slots load without m_axis_tready.
 SYNTH_UNGATED := $(SYNTH_UNGATED_$(LEVEL))
 
 BLOCKS := $(BLOCKS_$(LEVEL))

@@ -64,9 +64,10 @@ cells and nets and 10% on the SRAMs, whose views are typical only.
 
 ``rst_n`` and ``hresetn`` each pass through a synchronizer in their own domain
 that asserts at once and releases on its own clock. All other registers use
-synchronous resets, because ASAP7 scan flops have no reset pin. The
-synchronized core reset also forces ``s_axis_tready`` and ``m_axis_tvalid``
-low in the same cycle. Each domain learns of the other's reset through a bit
+synchronous resets, because ASAP7 scan flops have no reset pin. Two
+more copies of the core reset's synchronizer, one beside each stream port,
+force ``s_axis_tready`` and ``m_axis_tvalid`` low in the same cycle, so that
+neither port's path crosses the die. Each domain learns of the other's reset through a bit
 synchronizer. The slices get their reset from a spine register.
 
 Full scan is inserted after the floorplan. Each slice has 8 chains, and the
@@ -155,6 +156,9 @@ event ports only load the queue entries. The queue is
 single-port, so it sustains one event every two cycles, and a register bypass
 carries an event past it when it is empty. A full queue withholds event
 credits, which stalls the slices and, through the pair credits, ingress.
+``m_axis`` is driven from two output slots taken in turn. A slot loads on a
+push alone, and ``m_axis_tready`` only clears the head slot's valid bit and
+moves the head, so the port's late ready steers no data register.
 
 The AHB-Lite slave runs on ``hclk``, and every output comes straight from a
 register. ``ID`` and ``BRIDGE`` are answered on the fabric side. Every other

@@ -419,7 +419,7 @@ kept in ``tests/cases/``.
        ``m_axis_tvalid``, ``ahb_readyout``, ``ahb_resp`` and ``scan_out`` must
        be known at every edge of their clock after the resets, and the data
        outputs while they are valid (3,507 core and 1,944 fabric checks).
-     - the merge unit's ``out_valid`` without its reset
+     - the merge unit's output head pointer (``head``) without its reset
        (``four-state-fails``)
    * - ``make LEVEL=<level> scan-flush``
      - Every chain of the level's final netlist, shifted from an unknown
@@ -438,7 +438,7 @@ kept in ``tests/cases/``.
 
 ``+test=idle`` is not among the sign-off command's runs, which are the
 twelve above. The scan flush does not see the one clock gate in each slice
-that clocks only SRAMs, and the six reset synchronizer flops at the top,
+that clocks only SRAMs, and the eight reset synchronizer flops at the top,
 which have an asynchronous reset and no scan twin, are on no chain. The
 flush runs without delays, so it does not check hold on the scan hops.
 

@@ -53,7 +53,8 @@ module nfa_engine
   // Resets
   logic                                core_reset_n;
   logic                                core_reset;
-  logic                                port_reset_n;
+  logic                                ingress_reset_n;
+  logic                                match_reset_n;
   logic                                fabric_reset_n;
   logic                                fabric_reset;
 
@@ -174,11 +175,18 @@ module nfa_engine
     .reset_n       (core_reset_n)
   );
 
-  // Gate the stream ports from a copy that drives nothing else
-  nfa_reset_sync u_port_reset (
+  // Gate each stream port from a copy that drives nothing else
+  // The ports stand on opposite edges of the die, so each gets its own copy beside it.
+  nfa_reset_sync u_ingress_reset (
     .clk           (clk),
     .reset_n_async (rst_n),
-    .reset_n       (port_reset_n)
+    .reset_n       (ingress_reset_n)
+  );
+
+  nfa_reset_sync u_match_reset (
+    .clk           (clk),
+    .reset_n_async (rst_n),
+    .reset_n       (match_reset_n)
   );
 
   nfa_reset_sync u_fabric_reset (
@@ -191,8 +199,8 @@ module nfa_engine
   assign fabric_reset = ~fabric_reset_n;
 
   // Close both streams at once when the core reset asserts
-  assign s_axis_tready = ingress_ready & port_reset_n;
-  assign m_axis_tvalid = merge_valid & port_reset_n;
+  assign s_axis_tready = ingress_ready & ingress_reset_n;
+  assign m_axis_tvalid = merge_valid & match_reset_n;
 
   nfa_ingress u_ingress (
     .clk              (clk),

@@ -69,14 +69,10 @@ module nfa_merge
   logic                  push;
   logic [63:0]           push_data;
   logic                  pop;
-  logic                  out_load;
-  logic                  out_open;
-  logic                  out_clock;
-  logic                  spare_valid;
-  logic [63:0]           spare_data;
-  logic                  spare_load;
-  logic                  spare_open;
-  logic                  spare_clock;
+  logic [1:0]            slot_valid;
+  logic [63:0]           slot_data [2];
+  logic                  head;
+  logic                  target;
 
   // Queue each slice's events
   for (genvar s = 0; s < SLICES; s++) begin : slice
@@ -214,60 +210,55 @@ module nfa_merge
     end
   end
 
-  // Keep the offered event and one behind it
+  // Keep two offered events in slots taken in turn
+  // out_ready reaches only the valid bits and the head pointer, so the slots
+  // load on a push alone and the port's ready steers no data register. A push
+  // fills the head slot when both are empty, and the other slot otherwise.
   assign push = bypass | read_pending;
   assign push_data = read_pending ? queue_data : chosen_word;
+  assign target = slot_valid[head] ? ~head : head;
+  assign out_valid = slot_valid[head];
+  assign out_data = slot_data[head];
   assign pop = out_valid & out_ready;
-  assign out_load = push & ((out_count == 2'd0) | ((out_count == 2'd1) & pop)) | (pop & spare_valid);
-  assign spare_load = push & (out_count == 2'd1) & ~pop;
 
-  // Open the output gates without out_ready
-  // A gate's enable must settle ahead of the gate's early clock, which the
-  // port's ready cannot. The gates open on every push and while a spare is
-  // held, and the output register keeps its word unless out_load is high. The
-  // spare word is read only while spare_valid is high, so it may load on
-  // every push that finds one event offered.
-  assign out_open = push | spare_valid;
-  assign spare_open = push & (out_count == 2'd1);
+  for (genvar i = 0; i < 2; i++) begin : out_slot
+    logic load;
+    logic clock;
 
-  nfa_clock_gate u_gate_out (
-    .clk         (clk),
-    .enable      (out_open),
-    .test_enable (scan_en),
-    .clk_gated   (out_clock)
-  );
+    assign load = push & (target == 1'(i));
 
-  always_ff @(posedge out_clock) begin
-    if (out_load) begin
-      out_data <= spare_valid ? spare_data : push_data;
+    nfa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .clk_gated   (clock)
+    );
+
+    always_ff @(posedge clock) begin
+      slot_data[i] <= push_data;
     end
-  end
 
-  nfa_clock_gate u_gate_spare (
-    .clk         (clk),
-    .enable      (spare_open),
-    .test_enable (scan_en),
-    .clk_gated   (spare_clock)
-  );
-
-  always_ff @(posedge spare_clock) begin
-    spare_data <= push_data;
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_valid[i] <= 1'b0;
+      end else begin
+        slot_valid[i] <= load | (slot_valid[i] & ~(pop & (head == 1'(i))));
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      head <= 1'b0;
     end else begin
-      out_valid <= out_load | (out_valid & ~pop);
-      spare_valid <= spare_load | (spare_valid & ~pop);
+      head <= head ^ pop;
     end
   end
 
-  assign out_count = {1'b0, out_valid} + {1'b0, spare_valid};
+  assign out_count = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
 
   assign event_taken = pop;
 
-  assign idle = ~(|head_valid) & queue_empty & ~read_pending & ~out_valid & ~spare_valid;
+  assign idle = ~(|head_valid) & queue_empty & ~read_pending & ~(|slot_valid);
 
 endmodule
