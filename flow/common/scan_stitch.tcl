@@ -160,6 +160,13 @@ proc join_stages {order first_stages} {
     set at [lsearch -exact $order $inst]
     set order [linsert $order [expr {$at + 1}] $next]
   }
+
+  # Move a first stage that the order leaves at its end to its start
+  # The last chain of a clock must end there, and a first stage whose second
+  # stage lies behind logic has no partner to follow it.
+  while {[llength $order] > 1 && [dict exists $first_stages [lindex $order end]]} {
+    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  }
   return $order
 }
 
