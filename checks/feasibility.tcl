@@ -252,13 +252,13 @@ switch $view {
     judge pair_first -from [get_ports pair_first]
   }
   top {
-    judge m_axis_tready -from [get_ports m_axis_tready] -to [cells_named u_merge.out_data]
+    judge m_axis_tready -from [get_ports m_axis_tready]
     judge pair_first -to [get_pins u_slice*/pair_first]
     judge held_digit -from [cells_named u_normalizer.valid] -to [cells_named u_normalizer.held_digit]
     judge s_axis_tvalid -from [get_ports s_axis_tvalid] -to [cells_named u_ingress.]
   }
   flat {
-    judge m_axis_tready -from [get_ports m_axis_tready] -to [cells_named u_merge.out_data]
+    judge m_axis_tready -from [get_ports m_axis_tready]
     judge pair_first -through [get_pins u_slice*/pair_first]
     judge held_digit -from [cells_named u_normalizer.valid] -to [cells_named u_normalizer.held_digit]
     judge s_axis_tvalid -from [get_ports s_axis_tvalid] -to [cells_named u_ingress.]
@@ -307,5 +307,6 @@ if {$check eq "setup" && $view in {slice top}} {
   }
 }
 
+puts $out "complete"
 close $out
 close $paths_file

@@ -39,6 +39,8 @@ def read_report(path):
         elif words[0] == "pin_slack":
             budget = float(words[5]) if len(words) > 5 else None
             report["pins"][words[1]] = (words[2], float(words[3]), budget)
+        elif words[0] == "complete":
+            report["complete"] = True
     return report
 
 
@@ -78,7 +80,11 @@ def main():
         if not path.exists():
             missing.append(session)
             continue
-        reports[session] = read_report(path)
+        report = read_report(path)
+        if not report.get("complete"):
+            missing.append(session)
+            continue
+        reports[session] = report
 
     # Classes of each session
     lines.append(f"{'session':22} {'class':12} {'WNS ps':>9} {'TNS ps':>11} {'endpoints':>9}")

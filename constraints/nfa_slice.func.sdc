@@ -54,14 +54,14 @@ set_load 4 [all_outputs]
 # of uncertainty. At a shorter period the spine's side is what the routed top
 # takes, found at 666 ps as the port delay at which the slice's own check of a
 # pin gives the slack that the top sees there on the slice's views. The latest
-# input needs 369 ps (pair_byte1[5] of u_slice1), the latest output 386 ps
-# (scan_out[2] of u_slice2), and event_valid 461 ps, because it feeds the merge
-# unit's grant through five buffers and eight levels of logic. Each is rounded
-# up to 5 ps, and the slice keeps the rest of the period.
+# input needs 359 ps (pair_byte1[5] of u_slice3), the latest output 348 ps
+# (scan_out[2] of u_slice2), and the event outputs 428 ps (event_valid of
+# u_slice0), because they cross the spine to the merge unit at its east end.
+# Each is rounded up to 5 ps, and the slice keeps the rest of the period.
 if {$::core_period < 694} {
-  set spine_inputs 370
-  set spine_outputs 390
-  set spine_events 465
+  set spine_inputs 360
+  set spine_outputs 350
+  set spine_events 430
 } else {
   set spine_inputs 400
   set spine_outputs 400

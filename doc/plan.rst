@@ -394,6 +394,6 @@ and a buffered broadcast of up to 190 um to the farthest slice pin, 140 to
 sits at most about 50 um from its capture register, and buffer, wire and
 setup take 100 to 140 ps. The slice's constraints give every port 400 ps
 from the mean clock arrival. At 666 ps the spine's side is taken from the
-routed top instead: 370 ps to the slice inputs, 390 ps from the outputs and
-465 ps from the event outputs, which feed the merge unit's grant. The
-feasibility record in ``runs/`` shows how these were measured.
+routed top instead: 360 ps to the slice inputs, 350 ps from the outputs and
+430 ps from the event outputs, which cross the spine to the merge unit at its
+east end. The feasibility record in ``runs/`` shows how these were measured.
