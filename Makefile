@@ -241,17 +241,20 @@ $(BUILD)/route.odb: $(STAMPS)/route
 # Fill, final report and merged GDS
 # The router's final report writes the netlist and the extracted parasitics
 # used by the hand-off and by the project's own checks.
+# An ECO revision names its last round's database in ROUTED, and the base's scan chains.
 FINAL_VIEWS := def v spef sdc gds
-$(STAMPS)/final: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb $(BUILD)/route.sdc $(LEVEL_CONFIG) $(ROUTE_CONFIG) $(BLOCK_GDS) \
+ROUTED ?= $(BUILD)/route
+SCAN_CHAINS ?= $(BUILD)/scan_chains.tsv
+$(STAMPS)/final: $(ROUTED).odb FORCE
+	@$(STAMP) $@ $(ROUTED).odb $(ROUTED).sdc $(LEVEL_CONFIG) $(ROUTE_CONFIG) $(BLOCK_GDS) \
 	  --set "tool=$(ROUTER_VERSION)"
 
 $(BUILD)/final.odb: $(STAMPS)/final
 	@echo "== fill and GDS of $(LEVEL)"
 	mkdir -p $(RESULTS) $(BUILD)/reports
-	cp $(BUILD)/route.odb $(RESULTS)/5_route.odb
-	cp $(BUILD)/route.sdc $(RESULTS)/5_route.sdc
-	cp $(BUILD)/scan_chains.tsv $(RESULTS)/scan_chains.tsv
+	cp $(ROUTED).odb $(RESULTS)/5_route.odb
+	cp $(ROUTED).sdc $(RESULTS)/5_route.sdc
+	cp $(SCAN_CHAINS) $(RESULTS)/scan_chains.tsv
 	$(ORFS_ROUTE) do-finish do-gds ADDITIONAL_GDS="$(abspath $(BLOCK_GDS))"
 	for view in $(FINAL_VIEWS); do cp $(RESULTS)/6_final.$$view $(BUILD)/final.$$view; done
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb.tmp
@@ -276,6 +279,9 @@ $(BUILD)/abstract/$(LEVEL).lef: $(STAMPS)/abstract
 	done
 	test -f $(BUILD)/abstract/$(LEVEL)_slow.lib -a -f $(BUILD)/abstract/$(LEVEL)_fast.lib -a -f $@
 	@grep -h -A3 "max_clock_tree_path" $(BUILD)/abstract/$(LEVEL)_slow.lib | grep -m1 values
+
+# Hand-off views of the routed level
+include flow/handoff.mk
 
 # Floorplan and scan targets of the placed design
 # The specification asks for a top of about 2:1, taken here as 1.8:1 to 2.2:1.
@@ -327,6 +333,8 @@ include checks/four_state.mk
 include checks/activity.mk
 include checks/physical.mk
 include checks/feasibility.mk
+include checks/eco.mk
+include eco/eco.mk
 
 # Sign-off
 # Rebuilds both levels to GDS, runs the sign-off command on the slice and then
@@ -401,8 +409,8 @@ ci-bench-$(1):
 	signoff run $(CI_CONFIG_$(1)) --only lock,design,bench,coverage --out $(CI_DIR)/$(1)_bench
 endef
 
-# Layout of a level through detailed routing, fill and GDS, its own checks, the early sign-off run
-# and the equivalence of its final netlist with the RTL
+# Layout of a level through detailed routing, fill and GDS, its own checks, the early sign-off run,
+# the hand-off views and the equivalence of its final netlist with the RTL
 # The slack and router checks of the final layout are first shown to fail on a report that misses.
 # The placed slack is an estimate with ideal clocks, which the later stages repair, so it is not judged.
 define ci_layout
@@ -411,6 +419,9 @@ ci-layout-$(1):
 	$(MAKE) --no-print-directory LEVEL=$(1) all
 	$(if $(filter nfa_slice,$(1)),$(MAKE) --no-print-directory LEVEL=$(1) check-fails)
 	$(if $(CHECK_ASPECT_$(1)),$(MAKE) --no-print-directory LEVEL=$(1) check-aspect-fails)
+	$(MAKE) --no-print-directory LEVEL=$(1) checks-fails-eco-touched
+	$(MAKE) --no-print-directory LEVEL=$(1) handoff
+	$(MAKE) --no-print-directory LEVEL=$(1) handoff-check-fails
 	if python3 flow/common/check_layout.py tests/cases/route_timing_negative.txt $(1) /dev/null; then \
 	  echo "ci: the layout check passed tests/cases/route_timing_negative.txt"; exit 1; fi
 	python3 flow/common/check_layout.py build/$(1)/reports/final_timing.txt $(1) signoff/pending \
