@@ -28,9 +28,9 @@ four-state:
 	$(call four_state_files,rtl,$(FOUR_STATE_DIR)/rtl)
 	$(call four_state_check,$(FOUR_STATE_DIR)/rtl)
 
-# Remove the merge's valid reset in a copy of the RTL, which must make the check fail
+# Remove the reset of the merge unit's output head in a copy of the RTL, which must make the check fail
 four-state-fails:
-	@echo "== four-state reset simulation of an RTL copy without the merge's valid reset"
+	@echo "== four-state reset simulation of an RTL copy without the reset of the merge unit's output head"
 	rm -rf $(FOUR_STATE_DIR)/bad
 	mkdir -p $(FOUR_STATE_DIR)/bad
 	cp -r rtl $(FOUR_STATE_DIR)/bad/rtl
@@ -38,8 +38,8 @@ four-state-fails:
 	$(call four_state_files,$(FOUR_STATE_DIR)/bad/rtl,$(FOUR_STATE_DIR)/bad/run)
 	if $(call four_state_check,$(FOUR_STATE_DIR)/bad/run) > $(FOUR_STATE_DIR)/bad/check.log 2>&1; then \
 	  cat $(FOUR_STATE_DIR)/bad/check.log; \
-	  echo "four-state-fails: the check passed an RTL without the merge's valid reset"; exit 1; fi
+	  echo "four-state-fails: the check passed an RTL without the reset of the merge unit's output head"; exit 1; fi
 	tail -3 $(FOUR_STATE_DIR)/bad/check.log
 	grep -q "UNKNOWN.*m_axis_tvalid" $(FOUR_STATE_DIR)/bad/run/run.log || \
 	  { echo "four-state-fails: the check failed, but not on m_axis_tvalid"; exit 1; }
-	@echo "four-state-fails: the check failed on the RTL without the merge's valid reset, as it must"
+	@echo "four-state-fails: the check failed on the RTL without the reset of the merge unit's output head, as it must"
