@@ -5,7 +5,9 @@ The engine is verified at its ports by one self-checking testbench,
 ``nfa_engine_tb``. It drives the two streams and the AHB-Lite slave, and it
 compares everything that the engine returns with a reference model written
 from the Engine interface document. The bench never looks inside the design,
-so it runs unchanged on the RTL and on every netlist.
+so it runs unchanged on the RTL and on every netlist. A few rules that the
+ports cannot show are asserted in the RTL instead, and every bench run on
+the RTL checks them.
 
 Bench structure
 ---------------
@@ -136,6 +138,46 @@ long. The burst of four slices is timed over the events taken while two or
 more slices owe events, at least 48 events must be taken in that state, and
 its window may be 2 cycles longer than the number of events in it, because
 the slices do not start and finish owing events in the same cycle.
+
+The RTL relies on three internal rules that the bench cannot reach, because
+the sign-off command keeps the bench out of the design. They are written as
+immediate assertions in the modules concerned and are sampled at every
+rising edge of the module's clock while its reset is low. The context's
+clock is the slice's register clock, the gated copy of ``clk``, and a cycle
+in which that gate is closed moves none of the registers involved. A failed
+assertion stops the run with ``Assertion failed`` and the instance. The
+netlists carry no assertions, so these rules are checked on the RTL only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Module
+     - Assertion
+     - Planted fault that broke it
+   * - ``nfa_flow_table``
+     - ``pending`` and ``wanted`` are never high together. A write-back is
+       pending only in the cycle after a consume, which clears ``wanted``,
+       so the port needs no forward path from the pending write-back.
+     - ``wanted`` no longer cleared by a consume
+   * - ``nfa_slice_context``
+     - ``save_state`` is never ``SAVE_WRITE`` while ``restore_state`` is
+       ``RESTORE_LOW``, so a save needs no wait for the restore's low half.
+     - every fetch start also starts a save
+   * - ``nfa_slice_context``
+     - ``update_switch`` is never high while ``restore_state`` is
+       ``RESTORE_EMPTY``. This is the rule behind the one above, because a
+       save writes in the cycle after its switch and a fetch starts only
+       from ``RESTORE_EMPTY``.
+     - the restore register empties one cycle after it becomes ready
+   * - ``nfa_merge``
+     - ``arriving``, the registered copy of every slice's ``event_next``,
+       equals ``event_valid`` in every cycle, so the grant can be picked
+       from it.
+     - ``event_next`` delayed by one more register in ``nfa_slice_hits``
+
+Each assertion was seen to fail on its planted fault and to pass on the RTL
+(``bench-4`` in the Bench runs record).
 
 Runs
 ----
@@ -378,7 +420,8 @@ logic. The survivors:
 
 The flow table has no forward path. ``pending`` is high only in the cycle
 after a write-back, and a write-back always comes with a consume, which clears
-``wanted``, so a record is never read while a write-back waits.
+``wanted``, so a record is never read while a write-back waits. The flow
+table asserts this rule (see What is checked).
 
 The slice's own draw (``signoff/nfa_slice.toml``, 30 mutants over the slice's
 modules, with the slice tested where it stands in the engine) catches 27 of
@@ -392,8 +435,10 @@ Coverage
 --------
 
 The sign-off command's coverage check runs all twelve runs on the RTL. On
-the RTL of the first routed pass it gave 99.4% of lines (1,186 of 1,193) and
-99.3% of branches (532 of 536), against 90%. The line not reached is the ``default``
+the RTL with the assertions it gives 99.9% of lines (1,208 of 1,209) and
+99.8% of branches (544 of 545), against 90%. The wait of a save on the
+restore's low half, which no run reached, has been removed, and the context
+asserts that a save never meets that half. The line not reached is the ``default``
 item of the table address decode in ``nfa_core_regs``, which a table access
 at offsets 0x500 to 0x7FF of a slice would reach and which the tables run
 does not make.
@@ -460,6 +505,7 @@ These are not checked.
 * ``STATUS.ENABLE`` is compared only with no segment open, and ``IDLE`` is
   only checked for reading 1 too early and for reaching 1 in time.
 * Scan ports are held at 0 and ``scan_out`` is not read.
+* The assertions in the RTL are not checked on the netlists.
 * Whether a write to one slice's tables also clears the other slices'
   vectors is not distinguished, because every load writes to all four
   slices.

@@ -99,6 +99,16 @@ module nfa_flow_table
   // once and the next read of its flow sees the new word.
   assign read = wanted & ~wanted_zero & (state == EMPTY);
   assign write = pending & ~read;
+
+  // Check that no read waits on a write-back
+  // The port has no forward path, so a record read in this cycle would miss the pending write-back.
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(pending & wanted))
+        else $error("flow table: write-back of flow %0d pending while flow %0d is wanted", pending_flow, wanted_flow);
+    end
+  end
+
   assign address = write ? pending_flow : wanted_flow;
   assign low_word = pending_offset[LOW_BITS-1:0];
   assign high_word = {5'd0, pending_digit, pending_phase, pending_offset[OFFSET_BITS-1:LOW_BITS]};

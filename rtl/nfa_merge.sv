@@ -132,6 +132,14 @@ module nfa_merge
     end
   end
 
+  // Check the copy against the event ports
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (arriving == event_valid)
+        else $error("merge: arriving %b differs from event_valid %b", arriving, event_valid);
+    end
+  end
+
   // Pick a slice in turn
   // The choice is made one cycle ahead from the next state of the queues, so that it leaves a register.
   always_comb begin

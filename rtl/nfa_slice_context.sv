@@ -158,6 +158,19 @@ module nfa_slice_context
                        & ~(start & ~demand & ~announce_waiting)
                        & (announce_count != (ANNOUNCE_INDEX_BITS + 1)'(ANNOUNCE_DEPTH));
 
+  // Check that a save never meets the restore's low half
+  // A save does not wait for the restore, so the two would meet on the port. The rule on the switch is the
+  // one that keeps them apart.
+  always @(posedge clock) begin
+    if (!reset) begin
+      assert (!((save_state == SAVE_WRITE) & (restore_state == RESTORE_LOW)))
+        else $error("slice context: save of flow %0d while the restore of flow %0d reads its low half",
+                    save_flow, restore_flow);
+      assert (!(update_switch & (restore_state == RESTORE_EMPTY)))
+        else $error("slice context: flow switch from flow %0d with the restore register empty", current_flow);
+    end
+  end
+
   assign context_enable = save_write | start;
   assign context_write = save_write;
   assign context_address = save_write ? save_flow : target_flow;

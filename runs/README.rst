@@ -400,3 +400,13 @@ record says otherwise. Hold is before hold repair.
      - 0
      - 2,156
      - ``signoff-top-3.rst``
+   * - ``bench-4``
+     - both
+     - RTL bench, assertions
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``
