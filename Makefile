@@ -340,13 +340,15 @@ include eco/eco.mk
 # Rebuilds both levels to GDS, runs the sign-off command on the slice and then
 # on the top, and then the project's own checks. Every step runs, and the
 # target fails at the end if a step failed or a check missed outside the
-# pending list.
+# pending list. SIGNOFF_ARGS goes to the sign-off command, such as --record
+# after a change that moves the recorded figures.
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory LEVEL=nfa_slice all" \
   "$(MAKE) --no-print-directory LEVEL=nfa_engine all" \
   "$(MAKE) --no-print-directory LEVEL=nfa_engine check-aspect-fails" \
-  "signoff run signoff/nfa_slice.toml" \
-  "signoff run signoff/nfa_engine.toml" \
+  "signoff run signoff/nfa_slice.toml $(SIGNOFF_ARGS)" \
+  "signoff run signoff/nfa_engine.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) --no-print-directory four-state" \
   "$(MAKE) --no-print-directory four-state-fails" \
   "$(MAKE) --no-print-directory LEVEL=nfa_slice scan-flush" \
