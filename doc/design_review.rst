@@ -6,7 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below has its failing case, its fix (now in the plan and
 the interface specification) and the bench run, test or flow run that covers
-it. A second reading of the plan added the cases R1 to R4. The status of each
+it. A second reading of the plan added the cases R1 to R4, and a review of
+the first routed revision added R5 to R9. The status of each
 covering run is in the verification plan, and every target that is not met
 stands in ``signoff/pending`` with its figure and cause.
 
@@ -164,3 +165,43 @@ stands in ``signoff/pending`` with its figure and cause.
      - The offset is defined as the payload position of the byte, or of its
        ``%``, and each pair carries the second byte's distance from the first.
      - bench run ``decode``
+   * - R5
+     - An empty file named ``constraints/*.sv*`` was committed with the
+       constraints, where a glob that matched nothing became a file name.
+     - low
+     - The file is removed, and CI refuses an empty tracked file outside the
+       pending lists and any name with a shell special character.
+     - ``make repo-files``, shown to fail by ``make repo-files-fails``
+   * - R6
+     - This table sent the reader to ``tb/pending`` for the status of each
+       covering run, and no such file exists.
+     - low
+     - The status stands in the verification plan, and every target that is
+       not met stands in ``signoff/pending``.
+     - this page
+   * - R7
+     - The top's aspect (1.19:1 against about 2:1) was only reported.
+     - medium
+     - The floorplan check judges the die's aspect against 1.8:1 to 2.2:1
+       and lists the miss as ``nfa_engine_aspect`` in ``signoff/pending``.
+       Near-square slices in a 2x2 grid with channels of at most 12 um bound
+       the die near 1.2:1, and a wider die would only add empty silicon.
+     - ``make LEVEL=nfa_engine check``, shown to fail without its pending
+       row by ``make LEVEL=nfa_engine check-aspect-fails``
+   * - R8
+     - One byte that completes 112 patterns of one slice sends its events in
+       138 cycles, against the one event a cycle that the interface states.
+       The credit loop between a slice and the merge unit passes five
+       registers, and a slice had four credits.
+     - medium
+     - Five credits and a merge queue five deep for each slice. The bench
+       asserts exactly one event a cycle for the burst (112 in 112 cycles).
+     - bench run ``streams``
+   * - R9
+     - The flow table's forward path and the context's wait of a save on the
+       restore's low half were never taken and were argued unreachable.
+     - low
+     - Both are removed, and RTL assertions check on every run the
+       invariants that made them unreachable, each shown to fail on a
+       planted fault.
+     - every bench run, and ``runs/bench.rst`` (``bench-4``)

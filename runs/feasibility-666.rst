@@ -188,6 +188,74 @@ The top's trial also shows that an ECO must not let the legalizer shift
 neighbouring cells, which would break the 3% limit by itself. The rounds
 lock every cell that they do not change around detailed placement.
 
+The rebuilt base
+----------------
+
+The RTL changes of the final freeze (five event credits, ``event_next``, the
+output slots of ``m_axis`` and a reset synchronizer for each stream port) were
+built to GDS at both levels and timed again in the same sessions. At
+0.694 ns no endpoint fails in any view or mode. At 0.666 ns, with the split
+measured on the rebuilt top (360 ps to the slice inputs, 350 ps from its
+outputs and 430 ps from its event outputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slice alone
+     - Top on views
+     - Flat
+   * - slice ports
+     - -15.8 / -15.8 / 1
+     - 0
+     - 0
+   * - spine
+     -
+     - 0
+     - 0
+   * - top ports
+     -
+     - -17.1 / -1,455.3 / 148
+     - -13.9 / -993.0 / 139
+   * - inside a slice, SRAM paths, crossings, hold at FF, shift mode
+     - 0
+     - 0
+     - 0
+
+The judged paths on the rebuilt top at 0.666 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup (ps)
+     - Hold at FF (ps)
+   * - ``m_axis_tready`` to ``u_merge.head``
+     - -16.8 top, -13.6 flat
+     - +33.2 top, +29.3 flat (to ``slot_valid``)
+   * - ``pair_first`` into a slice
+     - +34.2 slice, +143.5 top
+     - +29.3 slice, +80.4 top
+   * - ``u_normalizer.valid`` to ``held_digit``
+     - +104.5
+     - +17.5
+   * - ``s_axis_tvalid`` to ``u_ingress.ready``
+     - -4.7 top, -1.5 flat
+     - +25.8 top
+
+Every failing top port is an input whose path is five hold buffers and the
+port buffer (``s_axis_tdata[49]``: 205 ps of hold buffers at SS in a path of
+240 ps), while its hold at FF has 35 to 38 ps to spare. Both port budgets
+count from the mean clock arrival, so the 5% derates apply to the whole
+640 ps of clock latency on one side, and the flow padded hold against the
+top's own register mean. The fix is the ECO's: fewer or smaller hold buffers
+on these inputs, down to the hold margin. The slice's one failing event
+output is a flop, an inverter and the output buffer, 16 ps short, which
+sizing closes. No class needs a further RTL change. A first slice round of
+``eco/nfa_slice_1.tcl`` took the slice from -16.0 ps to +5.2 ps on extracted
+wires, with hold at +10.5 ps and 935 instances touched (759 buffers added,
+176 resized), and no cell moved.
+
 Unchecked
 ---------
 
