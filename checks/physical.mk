@@ -98,6 +98,8 @@ CHECK_BLOCK_SPEF_u_slice2 ?= $(CHECK_LAYOUT_nfa_slice).spef
 CHECK_BLOCK_SPEF_u_slice3 ?= $(CHECK_LAYOUT_nfa_slice).spef
 FLAT_BLOCK_SPEFS = $(foreach slice,u_slice0 u_slice1 u_slice2 u_slice3,$(slice) $(CHECK_BLOCK_SPEF_$(slice)))
 FLAT_WORK ?= $(CHECKS_WORK)
+# A revision at another period names its period file here, read ahead of the mode's SDC.
+CHECK_PERIOD_SDC ?=
 
 $(foreach session,$(FLAT_SESSIONS),$(FLAT_WORK)/flat_$(session).txt): $(FLAT_WORK)/flat_%.txt: FORCE
 	@echo "== flat timing, $(subst _, mode at the ,$*) corner"
@@ -108,7 +110,7 @@ $(foreach session,$(FLAT_SESSIONS),$(FLAT_WORK)/flat_$(session).txt): $(FLAT_WOR
 	$(call check_router,checks/flat_timing.tcl,$(basename $@),\
 	  CHECK_LIBS="$(call check_cell_libs,$(CHECK_CORNER_$(lastword $(subst _, ,$*)))) $(call check_sram_libs,nfa_slice) $(call check_sram_libs,nfa_engine)" \
 	  CHECK_NETLISTS="$(CHECK_LAYOUT_nfa_engine).v $(CHECK_LAYOUT_nfa_slice).v" CHECK_TOP=nfa_engine \
-	  CHECK_SDC=constraints/nfa_engine.$(firstword $(subst _, ,$*)).sdc CHECK_CORNER=$(lastword $(subst _, ,$*)) \
+	  CHECK_SDC="$(CHECK_PERIOD_SDC) constraints/nfa_engine.$(firstword $(subst _, ,$*)).sdc" CHECK_CORNER=$(lastword $(subst _, ,$*)) \
 	  CHECK_SPEF=$(CHECK_LAYOUT_nfa_engine).spef CHECK_BLOCK_SPEFS="$(FLAT_BLOCK_SPEFS)" \
 	  $(if $(filter func_%,$*),CHECK_SKEW_CLOCK=clk) CHECK_REPORT=$@); fi
 

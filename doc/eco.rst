@@ -9,6 +9,32 @@ level's own placed instances in the base revision. The ECO check holds each
 round to these rules, and the hand-off target gathers the views that chip
 integration receives from a routed level.
 
+Rounds
+------
+
+Build the revision of a level with ``make LEVEL=<level> eco``. For the top
+this builds the slice's revision first. The base is built first if it is
+not there, and is never changed. Round N runs ``eco/<level>_<N>.tcl``: the
+first on the base's routed database and final extraction, each later one on
+the result of the round before. A round reads both corners' Liberty and the
+extraction at both corners, and times the function mode with the period file
+``constraints/eco/period.sdc`` ahead of the level's SDC
+(``build/<level>_eco/func.sdc``). Then it:
+
+#. takes out the fill and notes every instance's master and place,
+#. repairs setup with a margin of ``ECO_SETUP_MARGIN`` (10 ps), with pin
+   swaps, cloning, rebuilt logic, cell moves and clock tree changes turned
+   off, and hold with ``ECO_HOLD_MARGIN`` (5 ps) at ends that miss it only,
+#. puts back every cell that the repair only shifted and locks it, so that
+   only resized and new cells are legalized,
+#. routes again every net that reaches a changed or removed cell, fills,
+   extracts and times the result.
+
+The top's round first takes out hold buffers on failing input paths, one at
+a time, while the hold through the buffer keeps the margin and
+``ECO_HOLD_BUFFER_PS`` (20 ps) more. The final stage then writes fill, GDS,
+netlist, extraction and, for the slice, the abstract, as for the base.
+
 Touched instances
 -----------------
 

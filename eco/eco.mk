@@ -6,8 +6,9 @@
 ECO_ROUNDS_nfa_slice := 1
 ECO_ROUNDS_nfa_engine := 1
 ECO_PERIOD_SDC := constraints/eco/period.sdc
-ECO_SETUP_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
+ECO_HOLD_BUFFER_PS ?= 20
 eco_build = build/$(1)_eco
 eco_last = $(call eco_build,$(1))/round$(ECO_ROUNDS_$(1))
 
@@ -40,7 +41,7 @@ define eco_round
 $(STAMPS)/round$(1): $(2).odb $(BUILD)/func.sdc FORCE
 	@mkdir -p $(STAMPS)
 	@$$(STAMP) $$@ $(2).odb $(3) $(BUILD)/func.sdc eco/load.tcl eco/finish.tcl eco/$(LEVEL)_$(1).tcl \
-	  $$(ROUTE_CONFIG) $$(LEVEL_CONFIG) $$(BLOCK_VIEWS) --set "margins=$$(ECO_SETUP_MARGIN) $$(ECO_HOLD_MARGIN)" \
+	  $$(ROUTE_CONFIG) $$(LEVEL_CONFIG) $$(BLOCK_VIEWS) --set "margins=$$(ECO_SETUP_MARGIN) $$(ECO_HOLD_MARGIN) $$(ECO_HOLD_BUFFER_PS)" \
 	  --set "tool=$$(ROUTER_VERSION)"
 
 $(BUILD)/round$(1).odb: $(STAMPS)/round$(1)
@@ -50,7 +51,8 @@ $(BUILD)/round$(1).odb: $(STAMPS)/round$(1)
 	  ECO_SPEF=$$(abspath $(3)) ECO_SDC_FILES="$$(abspath $(BUILD)/func.sdc)" \
 	  ECO_OUTPUT=$$(abspath $(BUILD)/round$(1).odb.tmp) ECO_SPEF_OUTPUT=$$(abspath $(BUILD)/round$(1).spef) \
 	  ECO_DRC_REPORT=$$(abspath $(BUILD)/reports/round$(1)_drc.rpt) \
-	  ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) > $(BUILD)/reports/round$(1).log 2>&1 || \
+	  ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
+	  ECO_HOLD_BUFFER_PS=$$(ECO_HOLD_BUFFER_PS) > $(BUILD)/reports/round$(1).log 2>&1 || \
 	  { tail -20 $(BUILD)/reports/round$(1).log; exit 1; }
 	@grep -h "^eco:" $(BUILD)/reports/round$(1).log
 	cp $(BUILD)/func.sdc $(BUILD)/round$(1).sdc

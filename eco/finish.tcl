@@ -41,9 +41,14 @@ foreach inst $changed {
     dict incr counts resized
   }
 }
+set removed_nets {}
 dict for {name entry} $::eco_before {
   if {[$block findInst $name] eq "NULL"} {
     dict incr counts removed
+    if {![dict exists $::eco_buffer_nets $name]} {
+      utl::error FLW 960 "The round removed $name, which is no buffer or inverter"
+    }
+    lappend removed_nets {*}[dict get $::eco_buffer_nets $name]
   }
 }
 puts "eco: touched $counts"
@@ -57,6 +62,12 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach name $removed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
   }
 }
 dict for {name net} $nets {

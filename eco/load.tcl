@@ -36,9 +36,17 @@ eco_timing "before the round"
 # Taps and endcaps stay, and count as untouched.
 remove_fillers
 set ::eco_before [dict create]
+set ::eco_buffer_nets [dict create]
 foreach inst [$block getInsts] {
-  dict set ::eco_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
-    [$inst getOrient] [$inst getPlacementStatus]]
+  set master [[$inst getMaster] getName]
+  dict set ::eco_before [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+
+  # Note the nets of every buffer and inverter, which a repair may remove
+  if {[regexp {^(BUF|HB[0-9]|INV)} $master]} {
+    dict set ::eco_buffer_nets [$inst getName] [lmap iterm [$inst getITerms] {
+      expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}
+    }]
+  }
 }
 puts "eco: [dict size $::eco_before] instances before the round"
 

@@ -11,7 +11,8 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip
 eco_timing "after setup repair"
 
 # Repair hold at the fast corner
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again -verbose
+# Ends that meet the margin get no padding, which would only add to the touched cells.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
 eco_timing "after hold repair"
 
 source [file join [file dirname [info script]] finish.tcl]
