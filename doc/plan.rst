@@ -370,21 +370,25 @@ every smaller size gives fewer cells, so 1,792 is the value nearest the
 planned 71,000. The top's own logic synthesizes to 9,495 cells.
 
 The slice's width is seven stripes of 45.25 um, 316.76 um. Its height comes
-from 58% utilization of cells (11,054.6 um2), taps (about 303 um2) and
-macros (32,678.1 um2) over the core, about 75,920 um2, which gives 240.03 um
+from 58% utilization of cells (11,022.2 um2), taps (about 328 um2) and
+macros (32,678.1 um2) over the core, about 75,950 um2, which gives 239.76 um
 in whole rows. The outline script repeats this derivation from each new
 synthesis, and the vector and context bands divide the rows between the
 macro rows in proportion to the cells that each holds. The top then comes to
-655.8 x 550.5 um, with 12 um channels between the slices and a 60 um spine.
+655.8 x 549.7 um, with 12 um channels between the slices and a 60 um spine.
 
-The RTL was frozen at commit ``a9c7e83``, after the last change that the
-routed runs called for (the match port's ready kept out of the spine's clock
-gate enables). At that commit the slice synthesizes to 64,852 cells, 21 of
-them SRAMs, and the top's own logic to 9,495 cells, of which 9 are the four
-slices and five SRAMs. At 58% utilization the slice's core is 316.764 x
-240.030 um, or 317.844 x 241.110 um with its margins, and the top's die is
-655.830 x 550.530 um. A later change to the RTL needs a reason from a
-report, a review or a failing test.
+The RTL is frozen for good at commit ``df0a4f3``. It came after the
+feasibility study at 0.666 ns and the review of the first routed revision,
+which called for five event credits, the slice's ``event_next``, the output
+slots of ``m_axis``, a reset synchronizer beside each stream port and the
+removal of two unreachable paths. At that commit the slice synthesizes to
+64,370 cells, 21 of them SRAMs, and the top's own logic to 9,646 cells, of
+which 9 are the four slices and five SRAMs. At 58% utilization the slice's
+core is 316.764 x 239.760 um, or 317.844 x 240.840 um (76,549 um2, against
+the locked 76,640 um2) with its margins, and the top's die is 655.830 x
+549.720 um. The ECO revision at 1.5 GHz changes no RTL, and the base's
+floorplan, macros, pins, power grid and clock tree stay as this commit
+builds them.
 
 Every slice port is registered on both sides, so the period is split between
 the top's wires and the slice's inside. Of the 694 ps, 20 ps is
