@@ -359,11 +359,16 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory checks-nfa_slice" \
   "$(MAKE) --no-print-directory checks-nfa_engine" \
   "$(MAKE) --no-print-directory checks-fails-nfa_slice" \
-  "$(MAKE) --no-print-directory checks-fails-nfa_engine"
+  "$(MAKE) --no-print-directory checks-fails-nfa_engine" \
+  "$(MAKE) --no-print-directory LEVEL=nfa_engine eco" \
+  "signoff run signoff/nfa_slice_eco.toml $(SIGNOFF_ARGS)" \
+  "signoff run signoff/nfa_engine_eco.toml $(SIGNOFF_ARGS)" \
+  "$(MAKE) --no-print-directory eco-checks" \
+  "$(MAKE) --no-print-directory LEVEL=nfa_slice checks-fails-eco-touched"
 
 .PHONY: signoff
 signoff:
-	@rm -f build/checks/nfa_*.txt
+	@rm -f build/checks/nfa_*.txt build/checks/eco/nfa_*.txt
 	@failed=(); \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -402,7 +407,18 @@ repo-files-fails:
 ci-mutants: ci-bench-nfa_engine
 	@echo "== mutants"
 	signoff run signoff/nfa_engine.toml --only mutants --out $(CI_DIR)/nfa_engine_mutants
-ci-layout: $(foreach level,$(CI_LEVELS),ci-layout-$(level))
+ci-layout: $(foreach level,$(CI_LEVELS),ci-layout-$(level)) ci-eco
+
+# ECO rounds of both levels on the routed base, the instances they touched and
+# the equivalence of each ECO netlist with the RTL
+.PHONY: ci-eco
+ci-eco: ci-layout-nfa_engine
+	@echo "== ECO rounds"
+	$(MAKE) --no-print-directory LEVEL=nfa_engine eco
+	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory CHECKS_OUT=$(CI_DIR)/checks ECO_DEF=build/$(level)_eco/final.def \
+	  checks-eco-touched-$(level);)
+	$(foreach level,$(CI_LEVELS),$(MAKE) --no-print-directory EQUIV_NETLIST=build/$(level)_eco/final.v EQUIV_DIR=build/equiv_eco \
+	  equiv-$(level);)
 
 # Lock, design, bench and coverage of a level
 define ci_bench

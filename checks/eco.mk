@@ -46,3 +46,22 @@ checks-fails-eco-touched:
 	@python3 tests/cases/eco_moved.py $(call eco_base_def,$(LEVEL)) $(CHECKS_BAD)/$(LEVEL)_eco_macro.def --macro
 	@$(call eco_expect_miss,eco_other_changes,$(CHECKS_BAD)/$(LEVEL)_eco_macro.def)
 	@echo "checks-fails-eco-touched: the ECO check missed on both bad rounds of $(LEVEL), as it must"
+
+# Judge the ECO revision with the project's own checks
+# Its results go to build/checks/eco: the instances that each level's last
+# round touched, and every check of the levels on the revision's layouts,
+# with the flat timing at the revision's period.
+ECO_CHECKS_OUT = $(CHECKS_OUT)/eco
+ECO_CHECK_VARS = CHECKS_OUT=$(ECO_CHECKS_OUT) CHECK_LAYOUT_nfa_slice=build/nfa_slice_eco/final \
+  CHECK_LAYOUT_nfa_engine=build/nfa_engine_eco/final CHECK_BLOCK_LEF=build/nfa_slice_eco/abstract/nfa_slice.lef \
+  CHECK_BLOCK_TYP_LIB=build/nfa_slice_eco/abstract/nfa_slice_typ.lib CHECK_PERIOD_SDC=$(ECO_PERIOD_SDC)
+
+.PHONY: eco-checks
+eco-checks:
+	@rm -f $(ECO_CHECKS_OUT)/nfa_*.txt
+	@status=0; \
+	for level in nfa_slice nfa_engine; do \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) ECO_DEF=build/$${level}_eco/final.def checks-eco-touched-$$level || status=1; \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) checks-$$level || status=1; \
+	done; \
+	exit $$status

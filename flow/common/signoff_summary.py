@@ -18,13 +18,17 @@ with open(pending_path) as rows:
 
 # Judge each result line of the project's checks
 misses = []
+# The ECO revision's results stand in eco/ and are keyed eco_<name>
 results = sorted(glob.glob(os.path.join(checks_dir, "nfa_*.txt")))
+results += sorted(glob.glob(os.path.join(checks_dir, "eco", "nfa_*.txt")))
 if not results:
     print(f"signoff: no results of the project's checks in {checks_dir}")
     sys.exit(1)
 print(f"{'key':36} {'figure':>14}  verdict")
 for path in results:
     key = os.path.basename(path)[:-4]
+    if os.path.basename(os.path.dirname(path)) == "eco":
+        key = "eco_" + key
     with open(path) as result:
         text = result.read().split()
     if len(text) != 3 or text[2] not in ("PASS", "MISS"):
