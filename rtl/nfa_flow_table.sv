@@ -102,12 +102,18 @@ module nfa_flow_table
 
   // Check that no read waits on a write-back
   // The port has no forward path, so a record read in this cycle would miss the pending write-back.
+  // Checks start after the first reset, since registers power up at random.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    reset_seen <= reset_seen | reset;
+    if (reset_seen && !reset) begin
       assert (!(pending & wanted))
         else $error("flow table: write-back of flow %0d pending while flow %0d is wanted", pending_flow, wanted_flow);
     end
   end
+`endif
 
   assign address = write ? pending_flow : wanted_flow;
   assign low_word = pending_offset[LOW_BITS-1:0];

@@ -70,7 +70,7 @@ module nfa_merge
   logic [63:0]           push_data;
   logic                  pop;
   logic [1:0]            slot_valid;
-  logic [63:0]           slot_data [2];
+  logic [1:0][63:0]      slot_data;
   logic                  head;
   logic                  target;
 
@@ -133,12 +133,18 @@ module nfa_merge
   end
 
   // Check the copy against the event ports
+  // Checks start after the first reset, since registers power up at random.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    reset_seen <= reset_seen | reset;
+    if (reset_seen && !reset) begin
       assert (arriving == event_valid)
         else $error("merge: arriving %b differs from event_valid %b", arriving, event_valid);
     end
   end
+`endif
 
   // Pick a slice in turn
   // The choice is made one cycle ahead from the next state of the queues, so that it leaves a register.

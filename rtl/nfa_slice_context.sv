@@ -161,8 +161,13 @@ module nfa_slice_context
   // Check that a save never meets the restore's low half
   // A save does not wait for the restore, so the two would meet on the port. The rule on the switch is the
   // one that keeps them apart.
+  // Checks start after the first reset, since registers power up at random.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always @(posedge clock) begin
-    if (!reset) begin
+    reset_seen <= reset_seen | reset;
+    if (reset_seen && !reset) begin
       assert (!((save_state == SAVE_WRITE) & (restore_state == RESTORE_LOW)))
         else $error("slice context: save of flow %0d while the restore of flow %0d reads its low half",
                     save_flow, restore_flow);
@@ -170,6 +175,7 @@ module nfa_slice_context
         else $error("slice context: flow switch from flow %0d with the restore register empty", current_flow);
     end
   end
+`endif
 
   assign context_enable = save_write | start;
   assign context_write = save_write;
