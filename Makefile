@@ -342,8 +342,10 @@ include eco/eco.mk
 # target fails at the end if a step failed or a check missed outside the
 # pending list. SIGNOFF_ARGS goes to the sign-off command, such as --record
 # after a change that moves the recorded figures.
+# SIGNOFF_REVISIONS=base leaves the ECO revision out.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := \
+SIGNOFF_REVISIONS ?= base eco
+SIGNOFF_BASE_STEPS := \
   "$(MAKE) --no-print-directory LEVEL=nfa_slice all" \
   "$(MAKE) --no-print-directory LEVEL=nfa_engine all" \
   "$(MAKE) --no-print-directory LEVEL=nfa_engine check-aspect-fails" \
@@ -359,12 +361,14 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory checks-nfa_slice" \
   "$(MAKE) --no-print-directory checks-nfa_engine" \
   "$(MAKE) --no-print-directory checks-fails-nfa_slice" \
-  "$(MAKE) --no-print-directory checks-fails-nfa_engine" \
+  "$(MAKE) --no-print-directory checks-fails-nfa_engine"
+SIGNOFF_ECO_STEPS := \
   "$(MAKE) --no-print-directory LEVEL=nfa_engine eco" \
   "signoff run signoff/nfa_slice_eco.toml $(SIGNOFF_ARGS)" \
   "signoff run signoff/nfa_engine_eco.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) --no-print-directory eco-checks" \
   "$(MAKE) --no-print-directory LEVEL=nfa_slice checks-fails-eco-touched"
+SIGNOFF_STEPS = $(SIGNOFF_BASE_STEPS) $(if $(filter eco,$(SIGNOFF_REVISIONS)),$(SIGNOFF_ECO_STEPS))
 
 .PHONY: signoff
 signoff:
