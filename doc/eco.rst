@@ -32,7 +32,8 @@ extraction at both corners, and times the function mode with the period file
 
 The top's round first takes out hold buffers on failing input paths, one at
 a time, while the hold through the buffer keeps the margin and
-``ECO_HOLD_BUFFER_PS`` (20 ps) more. The final stage then writes fill, GDS,
+``ECO_HOLD_BUFFER_PS`` (30 ps) more, since flat timing reads the inputs'
+hold up to 10 ps worse than the top's own view. The final stage then writes fill, GDS,
 netlist, extraction and, for the slice, the abstract, as for the base.
 
 Touched instances

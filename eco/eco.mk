@@ -8,7 +8,7 @@ ECO_ROUNDS_nfa_engine := 1
 ECO_PERIOD_SDC := constraints/eco/period.sdc
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
-ECO_HOLD_BUFFER_PS ?= 20
+ECO_HOLD_BUFFER_PS ?= 30
 eco_build = build/$(1)_eco
 eco_last = $(call eco_build,$(1))/round$(ECO_ROUNDS_$(1))
 
