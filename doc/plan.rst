@@ -304,7 +304,7 @@ and its clock pin is at that edge's centre.
 .. figure:: images/nfa_slice_final.png
    :width: 100%
 
-   The routed slice of run ``slice-route-11``, spine-facing edge at the
+   The routed slice of the clean-checkout run ``signoff-slice-5``, spine-facing edge at the
    bottom, supply straps left out.
 
 The top stands the slices in a 2x2 grid, the north pair in R0 and the south
@@ -318,15 +318,16 @@ north slices, and the one between the two south slices, is 12 um.
 .. figure:: images/nfa_engine_final.png
    :width: 100%
 
-   The routed top of run ``top-route-19``, with the slices as their
+   The routed top of the clean-checkout run ``signoff-top-6``, with the slices as their
    abstracts, ingress on the west edge, match events on the east and
    AHB-Lite on the north.
 
 The requirements ask for a top of about 2:1. With near-square slices in a
 2x2 grid, 2:1 would need a north-south spine about 480 um wide, about
 0.26 mm2 of almost empty silicon in each of eight engines. The top keeps the
-west-east spine, and its aspect (1.19:1, 655.8 x 550.5 um) follows from the
-grid. This deviation is open.
+west-east spine, and its aspect (1.19:1, 655.8 x 549.7 um) follows from the
+grid. The floorplan check judges it against 1.8:1 to 2.2:1, and the miss
+stands in the pending list as ``nfa_engine_aspect``.
 
 Power and clocks
 ----------------

@@ -410,3 +410,43 @@ record says otherwise. Hold is before hold repair.
      -
      -
      - ``bench.rst``
+   * - ``signoff-slice-5``
+     - slice
+     - sign-off, whole, clean checkout
+     - +22.4
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 14,356
+     - ``signoff-base.rst``
+   * - ``signoff-top-6``
+     - top
+     - sign-off, whole, clean checkout
+     - +17.6
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 2,244
+     - ``signoff-base.rst``
+   * - ``feasibility-666``
+     - both
+     - timing of the routed base at 0.666 ns
+     - -17.1 (top), -15.8 (slice)
+     -
+     - 0 failing
+     -
+     -
+     -
+     - ``feasibility-666.rst``
+   * - ``eco-1``
+     - both
+     - ECO round, GDS, at 0.666 ns
+     - +9.5 (top), +9.0 (slice), extracted
+     - 0
+     - +9.9, +5.7 (FF)
+     - 0
+     - 0
+     -
+     - ``eco-1.rst``
