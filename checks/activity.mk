@@ -2,10 +2,10 @@
 
 include tools/sim_checks.mk
 
-ACTIVITY_DIR := build/checks/activity
+ACTIVITY_DIR ?= build/checks/activity
 ACTIVITY_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ACTIVITY_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-ACTIVITY_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+ACTIVITY_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 ACTIVITY_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ACTIVITY_SCOPE := nfa_engine_tb.dut
 ACTIVITY_RUN = $(call SIM_CHECK_RUN,$(ACTIVITY_DIR)/files.f,nfa_engine_tb,$(ACTIVITY_CELLS)) \

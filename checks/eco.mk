@@ -51,17 +51,26 @@ checks-fails-eco-touched:
 # Its results go to build/checks/eco: the instances that each level's last
 # round touched, and every check of the levels on the revision's layouts,
 # with the flat timing at the revision's period.
+# The power checks read the bench's activity with the core clock at the
+# revision's period, from a folder of its own.
 ECO_CHECKS_OUT = $(CHECKS_OUT)/eco
-ECO_CHECK_VARS = CHECKS_OUT=$(ECO_CHECKS_OUT) CHECK_LAYOUT_nfa_slice=build/nfa_slice_eco/final \
+ECO_PERIOD_NS := 0.666
+ECO_ACTIVITY_DIR := build/checks/activity_eco
+ECO_CHECK_VARS = CHECKS_OUT=$(ECO_CHECKS_OUT) CHECK_ACTIVITY_DIR=$(ECO_ACTIVITY_DIR) CHECK_LAYOUT_nfa_slice=build/nfa_slice_eco/final \
   CHECK_LAYOUT_nfa_engine=build/nfa_engine_eco/final CHECK_BLOCK_LEF=build/nfa_slice_eco/abstract/nfa_slice.lef \
   CHECK_BLOCK_TYP_LIB=build/nfa_slice_eco/abstract/nfa_slice_typ.lib CHECK_PERIOD_SDC=$(ECO_PERIOD_SDC)
 
-.PHONY: eco-checks
+.PHONY: eco-checks activity-eco
 eco-checks:
 	@rm -f $(ECO_CHECKS_OUT)/nfa_*.txt
 	@status=0; \
+	$(MAKE) --no-print-directory activity-eco || status=1; \
 	for level in nfa_slice nfa_engine; do \
 	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) ECO_DEF=build/$${level}_eco/final.def checks-eco-touched-$$level || status=1; \
 	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) checks-$$level || status=1; \
 	done; \
 	exit $$status
+
+# Activity of the bench's idle and workload runs at the revision's period
+activity-eco:
+	$(MAKE) --no-print-directory ACTIVITY_DIR=$(ECO_ACTIVITY_DIR) ACTIVITY_PERIOD=$(ECO_PERIOD_NS) activity

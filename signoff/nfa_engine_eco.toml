@@ -106,6 +106,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# Workload
+# The bench's runs keep the base's period, which the bench check asks for; the
+# workload run whose activity gives power runs the core clock at the revision's.
+
+[power]
+workload = "test=workload +period_ns=0.666"
+
 # The revision's period
 
 [[goal]]
