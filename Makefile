@@ -338,9 +338,9 @@ include eco/eco.mk
 
 # Sign-off
 # Rebuilds both levels to GDS, runs the sign-off command on the slice and then
-# on the top, and then the project's own checks. Every step runs, and the
-# target fails at the end if a step failed or a check missed outside the
-# pending list. SIGNOFF_ARGS goes to the sign-off command, such as --record
+# on the top, then the project's own checks and the hand-off views. Every step
+# runs, and the target fails at the end if a step failed or a check missed
+# outside the pending list. SIGNOFF_ARGS goes to the sign-off command, such as --record
 # after a change that moves the recorded figures.
 # SIGNOFF_REVISIONS=base leaves the ECO revision out.
 SIGNOFF_ARGS ?=
@@ -361,13 +361,17 @@ SIGNOFF_BASE_STEPS := \
   "$(MAKE) --no-print-directory checks-nfa_slice" \
   "$(MAKE) --no-print-directory checks-nfa_engine" \
   "$(MAKE) --no-print-directory checks-fails-nfa_slice" \
-  "$(MAKE) --no-print-directory checks-fails-nfa_engine"
+  "$(MAKE) --no-print-directory checks-fails-nfa_engine" \
+  "$(MAKE) --no-print-directory LEVEL=nfa_slice handoff handoff-check-fails" \
+  "$(MAKE) --no-print-directory LEVEL=nfa_engine handoff handoff-check-fails"
 SIGNOFF_ECO_STEPS := \
   "$(MAKE) --no-print-directory LEVEL=nfa_engine eco" \
   "signoff run signoff/nfa_slice_eco.toml $(SIGNOFF_ARGS)" \
   "signoff run signoff/nfa_engine_eco.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) --no-print-directory eco-checks" \
-  "$(MAKE) --no-print-directory LEVEL=nfa_slice checks-fails-eco-touched"
+  "$(MAKE) --no-print-directory LEVEL=nfa_slice checks-fails-eco-touched" \
+  "$(MAKE) --no-print-directory LEVEL=nfa_slice handoff-eco" \
+  "$(MAKE) --no-print-directory LEVEL=nfa_engine handoff-eco"
 SIGNOFF_STEPS = $(SIGNOFF_BASE_STEPS) $(if $(filter eco,$(SIGNOFF_REVISIONS)),$(SIGNOFF_ECO_STEPS))
 
 .PHONY: signoff

@@ -65,3 +65,14 @@ $(foreach round,$(wordlist 2,$(ECO_ROUNDS_$(LEVEL)),2 3 4 5 6),\
   $(eval $(call eco_round,$(round),$(BUILD)/round$(shell echo $$(($(round) - 1))),$(BUILD)/round$(shell echo $$(($(round) - 1))).spef)))
 
 endif
+
+# Hand-off views of the revision of a level
+# The views come from the revision's routed layout and abstract, and the
+# function mode's SDC reads the period file ahead of the level's own. The
+# top's session reads the slice's ECO views.
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) HANDOFF_LAYOUT=$(call eco_build,$(LEVEL))/final \
+	  HANDOFF_ABSTRACT=$(call eco_build,$(LEVEL))/abstract HANDOFF_DIR=$(call eco_build,$(LEVEL))/handoff HANDOFF_BAD_DIR=$(call eco_build,$(LEVEL))/handoff_bad \
+	  HANDOFF_SDC_func="$(ECO_PERIOD_SDC) constraints/$(LEVEL).func.sdc" \
+	  $(foreach block,$(BLOCKS),BLOCK_BUILD_$(block)=$(call eco_build,$(block))) handoff handoff-check-fails

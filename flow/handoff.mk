@@ -28,7 +28,7 @@ $(call RUN_SCRIPT,flow/common/handoff_sdc.tcl,handoff_sdc_$(1)) CORNERS="$(HANDO
   grep "^handoff_sdc:\|ERROR"
 endef
 
-.PHONY: handoff handoff-check-fails
+.PHONY: handoff handoff-check-fails handoff-all
 handoff: $(HANDOFF_LAYOUT).odb $(HANDOFF_ABSTRACT)/$(LEVEL).lef
 	@echo "== hand-off views of $(LEVEL)"
 	rm -rf $(HANDOFF_DIR).tmp
@@ -67,3 +67,12 @@ handoff-check-fails:
 	grep -q "the LEF names $(LEVEL)_renamed and the GDS $(LEVEL)" $(HANDOFF_BAD_DIR).log || \
 	  { echo "handoff-check-fails: the renamed LEF cell was not reported"; exit 1; }
 	@echo "handoff-check-fails: the check failed on the bad folder, as it must"
+
+# Hand-off views of both levels in both revisions
+# The ECO revision is built first where its inputs changed; each folder is
+# checked, and the check is shown to fail on a bad copy of it.
+handoff-all:
+	$(MAKE) --no-print-directory LEVEL=nfa_engine eco
+	$(foreach level,nfa_slice nfa_engine,$(MAKE) --no-print-directory LEVEL=$(level) handoff handoff-check-fails && \
+	  $(MAKE) --no-print-directory LEVEL=$(level) handoff-eco &&) true
+	@echo "handoff-all: build/nfa_slice/handoff build/nfa_engine/handoff build/nfa_slice_eco/handoff build/nfa_engine_eco/handoff"
