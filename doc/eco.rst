@@ -81,7 +81,7 @@ A master's function is its name before the drive strength, so
 (``BUF``, ``HB1`` to ``HB4``) count as one function, and so do the inverters
 (``INV``, ``CKINVDC``). Net connections are not compared.
 
-The base revision gives these limits.
+The base revision of the final RTL freeze gives these limits (``make eco-checks``, run of commit ``b3d1836``).
 
 .. list-table::
    :header-rows: 1
@@ -92,15 +92,15 @@ The base revision gives these limits.
      - Left out
      - Touched at most
    * - ``nfa_slice``
-     - 80,315
+     - 79,034
      - 21
-     - 160,166
-     - 2,409
+     - 160,311
+     - 2,371
    * - ``nfa_engine``
-     - 14,250
+     - 14,130
      - 9
-     - 141,027
-     - 427
+     - 140,413
+     - 423
 
 The check writes its figures to ``build/checks/work/<level>_eco_touched.txt``
 with a few instances of each class, and every change of another kind, as

@@ -94,6 +94,130 @@ check with ``CHECK_PERIOD_SDC=constraints/eco/period.sdc``), setup +3.6 ps
 (``u_merge.head`` to ``m_axis_tdata[36]``) and hold +5.7 ps. The equivalence checker proved both ECO netlists equal to
 the RTL (``make equiv-<level> EQUIV_NETLIST=build/<level>_eco/final.v``).
 
-Not run yet: the sign-off command on ``signoff/nfa_slice_eco.toml`` and
-``signoff/nfa_engine_eco.toml``, the idle power, IR drop and flat skew of
-the ECO revision, and the hand-off views of the revision.
+Sign-off runs
+-------------
+
+The sign-off command ran on both ECO configurations in the working
+checkout, one run at a time, on the databases above (commits ``b3d1836`` to
+``8f3bb82``, which change no input of the layouts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Verdict
+     - What failed, and why
+   * - ``signoff-slice-eco-1``
+     - ``nfa_slice_eco``, whole, ``--record``
+     - FAIL
+     - power and IR: the workload ran the core clock at the base's 0.694 ns
+       while the function mode signs off 0.666 ns. Both ECO configurations
+       now name the workload with ``+period_ns=0.666`` (``4418dc5``).
+   * - ``signoff-slice-eco-2``
+     - ``nfa_slice_eco``, ``--only power,ir``
+     - PARTIAL, both passed
+     - 128.9 mW, IR 0.77%
+   * - ``signoff-top-eco-1``
+     - ``nfa_engine_eco``, whole, ``--record``
+     - FAIL
+     - levels only: the slice's ECO report still said FAIL from
+       ``signoff-slice-eco-1``, so the top also read the slices' power as
+       unknown (29.99 mW, IR 0.44%); every other check passed
+   * - ``signoff-slice-eco-3``
+     - ``nfa_slice_eco``, whole, ``--record``
+     - SIGNOFF PASS
+     - 29 passed
+   * - ``signoff-top-eco-2``
+     - ``nfa_engine_eco``, ``--only power,levels``, ``--record``
+     - PARTIAL, both passed
+     - 545.8 mW with the slices' power
+
+Last lines of ``signoff-slice-eco-3``::
+
+  SIGNOFF PASS nfa_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check of both runs found 0 changes to ports, logic, pins, pin
+order, outline and clock tree. Its own count of the rounds: slice 2 cells
+added, 37 resized, 2 moved (the resized cells that also moved); top 67
+removed, 86 resized, 1 moved, 418 nets rerouted. The whole top run on the
+slice's passing report is the release run of the clean checkout
+(``runs/release-1.0.rst``).
+
+Before and after
+----------------
+
+Setup is at SS and hold at FF from the sign-off command, but for the base
+timed at 666 ps, whose setup, TNS and hold come from the round's own report
+before it changed anything; TNS is from the rounds' reports, SLVT share, idle power and flat skew from the project's
+checks (``make eco-checks``, with the activity at 0.666 ns in
+``build/checks/activity_eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice base, 694 ps
+     - Slice base at 666 ps
+     - Slice ECO, 666 ps
+     - Top base, 694 ps
+     - Top base at 666 ps
+     - Top ECO, 666 ps
+   * - WNS
+     - +22.4 ps
+     - -16.0 ps
+     - +13.8 ps
+     - +17.6 ps
+     - -14.2 ps
+     - +10.5 ps
+   * - TNS
+     - 0
+     - -16.0 ps
+     - 0
+     - 0
+     - -253.9 ps
+     - 0
+   * - hold at FF
+     - +5.9 ps
+     - +5.7 ps
+     - +5.9 ps
+     - +8.7 ps
+     - +9.9 ps
+     - +8.7 ps
+   * - SLVT share
+     - 9.1%
+     - 9.1%
+     - 9.1%
+     - 15.5%
+     - 15.5%
+     - 15.8%
+   * - core skew, flat, SRAMs included, at SS
+     -
+     -
+     -
+     - 96.5 ps
+     - 96.5 ps
+     - 96.4 ps
+   * - standard-cell idle power
+     - 0.98%
+     -
+     - 0.98%
+     - 3.18% (engine)
+     -
+     - 3.19% (engine)
+   * - static IR drop, worst rail
+     - 0.75%
+     -
+     - 0.77%
+     - 0.54%
+     -
+     - read in the release run
+
+The flat check at 666 ps gives setup +3.6 ps (``u_merge.head`` to
+``m_axis_tdata[36]``) and hold +5.7 ps; the top's own worst setup is now
+``s_axis_tuser[0]`` into the ingress slot, and the worst hold
+``ahb_wdata[18]`` at the AHB-Lite slave.
+
+Not judged here: the top's DRC reads a draw of 726 of 3,630 windows and the
+slice's 160 of 800, as in the base; the SRAMs' timing and power rest on
+their typical views.

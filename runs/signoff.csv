@@ -15,6 +15,22 @@ nfa_engine,setup_slack_ns,0.017561
 nfa_engine,synth_cells,9637
 nfa_engine,timed_endpoints,14494
 nfa_engine,wire_length_um,306566
+nfa_engine_eco,bench_bytes_per_cycle,2
+nfa_engine_eco,bench_match_latency_cycles,19
+nfa_engine_eco,bench_segment_cycles,526
+nfa_engine_eco,cell_area_um2,2238.31
+nfa_engine_eco,core_area_um2,350882
+nfa_engine_eco,die_area_um2,360523
+nfa_engine_eco,excepted_endpoints,384
+nfa_engine_eco,exceptions,14
+nfa_engine_eco,hold_slack_ns,0.008683
+nfa_engine_eco,max_delays_ns,1.36
+nfa_engine_eco,period_ns,0.666
+nfa_engine_eco,power_mw,545.761
+nfa_engine_eco,setup_slack_ns,0.010457
+nfa_engine_eco,synth_cells,9637
+nfa_engine_eco,timed_endpoints,14494
+nfa_engine_eco,wire_length_um,306582
 nfa_slice,bench_bytes_per_cycle,2
 nfa_slice,bench_match_latency_cycles,19
 nfa_slice,bench_segment_cycles,526
@@ -30,3 +46,18 @@ nfa_slice,setup_slack_ns,0.022379
 nfa_slice,synth_cells,64349
 nfa_slice,timed_endpoints,105422
 nfa_slice,wire_length_um,1.26382e+06
+nfa_slice_eco,bench_bytes_per_cycle,2
+nfa_slice_eco,bench_match_latency_cycles,19
+nfa_slice_eco,bench_segment_cycles,526
+nfa_slice_eco,cell_area_um2,14356.5
+nfa_slice_eco,core_area_um2,75947.3
+nfa_slice_eco,die_area_um2,76549.5
+nfa_slice_eco,excepted_endpoints,0
+nfa_slice_eco,exceptions,2
+nfa_slice_eco,hold_slack_ns,0.005939
+nfa_slice_eco,period_ns,0.666
+nfa_slice_eco,power_mw,128.943
+nfa_slice_eco,setup_slack_ns,0.013791
+nfa_slice_eco,synth_cells,64349
+nfa_slice_eco,timed_endpoints,105422
+nfa_slice_eco,wire_length_um,1.26386e+06
