@@ -1,0 +1,376 @@
+Integration notes
+=================
+
+This guide gives chip integration what it needs to place ``nfa_engine``
+eight times on the chip: the views of both revisions, the outline and pins,
+the supplies, the clocks and resets, the port budgets, which figures are
+estimates, and every requirement that the block does not meet. The ports'
+behavior is specified in the interface specification (``doc/interface.rst``),
+and the floorplan and clocking in the plan (``doc/plan.rst``).
+
+Revisions and views
+-------------------
+
+Two revisions are delivered. They share the RTL of the final freeze, the
+netlist's logic, the outline, the pins, the macros, the power grid and the
+clock tree's topology.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core clock ``clk``
+     - For
+     - Built in
+   * - base
+     - 1.44 GHz (694 ps)
+     - first stepping
+     - ``build/nfa_slice/``, ``build/nfa_engine/``
+   * - ECO
+     - 1.5 GHz (666 ps)
+     - second stepping
+     - ``build/nfa_slice_eco/``, ``build/nfa_engine_eco/``
+
+``make handoff-all`` builds both revisions where needed and writes the
+hand-off views of both levels in each, one folder a level and revision:
+``build/<level>/handoff/`` and ``build/<level>_eco/handoff/``. Each folder
+holds the GDS (the top's with the slices merged), the LEF abstract, Liberty
+at SS, TT and FF, the routed netlist, SPEF for each corner, an SDC for each
+mode (``func`` and ``shift``) and ``SHA256SUMS``. The views and how they are
+written are described in the ECO and hand-off notes (``doc/eco.rst``,
+section Hand-off views). Each corner's Liberty is written in a session that
+loads only that corner, so the fast view carries fast delays: its largest
+clock insertion at FF is 399.8 ps against 626.8 ps at SS at the top, and
+249.2 ps against 404.7 ps in the slice. The kit has one RC corner, so the
+three SPEF files of a folder are one extraction.
+
+Each SDC stands alone: it sources no file and names no machine path, and
+every port delay is written as a value. The top's netlist and SPEF hold the
+four slices as instances of ``nfa_slice``; to time on netlists instead of
+the slice's Liberty, read the slice's folder of the same revision with them.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width x height
+     - Area
+     - Routing layers
+   * - ``nfa_engine``
+     - 655.830 x 549.720 um
+     - 360,523 um2
+     - M1 to M7; the LEF blocks M1 to M7 over the whole die, and M8 and above
+       are free for the chip
+   * - ``nfa_slice``
+     - 317.844 x 240.840 um
+     - 76,550 um2
+     - M1 to M6, placed only inside ``nfa_engine``
+
+The top holds the slices as ``u_slice0`` and ``u_slice1`` in the north row
+(orientation N) and ``u_slice2`` and ``u_slice3`` in the south row (FS), with
+the spine between the rows. Both revisions have the same outline; the figures
+come from their abstract LEFs.
+
+Pins
+----
+
+The tables are written by ``doc/gen/pin_summary.py`` from the base
+revision's abstract LEF of each level (``build/<level>/abstract/``, run of
+commit ``b3d1836``); the ECO revision's LEFs give the same pins. A pin's side
+is the die edge nearest to it.
+
+``nfa_engine``, 338 signal pins:
+
+=============================== ====== ===== =====
+Pins                            Side   Layer Count
+=============================== ====== ===== =====
+``m_axis_tdata[*]``             east   M4       40
+``m_axis_tdata[*]``             east   M6       24
+``m_axis_tready``               east   M6        1
+``m_axis_tvalid``               east   M6        1
+``ahb_addr[*]``                 north  M3       18
+``ahb_addr[*]``                 north  M5       14
+``ahb_burst[*]``                north  M3        2
+``ahb_burst[*]``                north  M5        1
+``ahb_prot[*]``                 north  M3        2
+``ahb_prot[*]``                 north  M5        2
+``ahb_rdata[*]``                north  M3       20
+``ahb_rdata[*]``                north  M5       12
+``ahb_ready``                   north  M3        1
+``ahb_readyout``                north  M3        1
+``ahb_resp``                    north  M3        1
+``ahb_sel``                     north  M3        1
+``ahb_size[*]``                 north  M3        2
+``ahb_size[*]``                 north  M5        1
+``ahb_trans[*]``                north  M3        1
+``ahb_trans[*]``                north  M5        1
+``ahb_wdata[*]``                north  M3       18
+``ahb_wdata[*]``                north  M5       14
+``ahb_write``                   north  M5        1
+``hclk``                        north  M3        1
+``hresetn``                     north  M5        1
+``scan_en``                     north  M5        1
+``scan_in[*]``                  north  M3       22
+``scan_in[*]``                  north  M5       14
+``scan_out[*]``                 north  M3       21
+``scan_out[*]``                 north  M5       15
+``clk``                         west   M6        1
+``rst_n``                       west   M6        1
+``s_axis_tdata[*]``             west   M4       38
+``s_axis_tdata[*]``             west   M6       26
+``s_axis_tkeep[*]``             west   M4        5
+``s_axis_tkeep[*]``             west   M6        3
+``s_axis_tlast``                west   M6        1
+``s_axis_tready``               west   M4        1
+``s_axis_tuser[*]``             west   M4        4
+``s_axis_tuser[*]``             west   M6        3
+``s_axis_tvalid``               west   M4        1
+=============================== ====== ===== =====
+
+Ingress is on the west edge, match events on the east and AHB-Lite, the
+fabric clock and reset and scan on the north, as the specification places
+them. Each bus alternates between two layers along its edge. ``clk`` (y = 275.3 um) and
+``rst_n`` (y = 303.8 um) enter near the middle of the west edge, where the
+spine and the core clock's tree start.
+
+``nfa_slice``, 211 signal pins, all on the south edge on M5: the pair,
+configuration, event, credit and scan buses, ``clk``, ``reset``, ``busy``
+and ``wake``. In the top the south edge of each slice faces the spine.
+
+Supplies
+--------
+
+``nfa_engine`` has one supply pair, ``VDD`` (power) and ``VSS`` (ground),
+at 0.63 V (SS, 100 C), 0.70 V (TT, 25 C) and 0.77 V (FF, 0 C) in the
+Liberty views. Both are pins on M7:
+
+* ``VDD``: 239 vertical straps, 0.544 um wide, pitch 2.7 um, centers
+  from x = 7.074 um to 649.674 um,
+* ``VSS``: 240 vertical straps, 0.544 um wide, pitch 2.7 um, from
+  x = 5.724 um to 651.024 um,
+
+each running from y = 4.041 um to 545.679 um. The chip's grid joins them
+from M8: horizontal M8 straps of each net cross the block and take a V7 via
+at each crossing with a strap of the same net. The straps of one net lie
+2.7 um apart, so any M8 pitch lands on them. The block draws nothing on M8
+or above.
+
+Inside the top, the slices' supplies are M6 pins (45 horizontal straps of
+each net, 0.288 um wide, 5.4 um pitch), which the top's M7 straps join with
+V6 vias. The chip does not connect to the slices directly.
+
+The static IR-drop limit of 2.5% per rail is shared out between the levels:
+1.5% for a slice and 1.0% for the top, each measured from its own supply
+pins with ideal supplies there. The drop of the chip's grid down to the
+top's M7 pins is outside these figures and is the chip's to budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static IR drop, worst rail
+     - Limit
+     - Base
+     - ECO
+   * - slice, from its M6 pins
+     - 1.5%
+     - 0.75% (``signoff-slice-5``)
+     - 0.77% (``signoff-slice-eco-3``)
+   * - top, from its M7 pins
+     - 1.0%
+     - 0.54% (``signoff-top-6``)
+     - ECO_TOP_IR
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Domain
+   * - core clock
+     - ``clk``
+     - 694 ps (base), 666 ps (ECO); 10 ns in scan shift
+     - stream ports, normalizer, flow table, slices, merge unit
+   * - fabric clock
+     - ``hclk``
+     - 1,250 ps; 10 ns in scan shift
+     - AHB-Lite slave
+
+The two clocks are asynchronous to each other; every crossing ends in a
+synchronizer or in data that a synchronized request or acknowledge
+qualifies, and each direction is bounded by one core period. Both clocks are
+propagated from their pins and need no clock from the chip beyond the pins.
+
+Insertion delay, from each clock pin to the register clock pins, as the
+abstract's Liberty gives it (``max_clock_tree_path`` and
+``min_clock_tree_path``, the lowest entry of the input-transition table),
+and the mean arrival at the registers that the SDC's port delays count from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, clock
+     - SS min / max
+     - TT min / max
+     - FF min / max
+     - Mean arrival SS, TT, FF
+   * - base, ``clk``
+     - 512.3 / 626.8 ps
+     - 387.5 / 479.2 ps
+     - 315.0 / 399.8 ps
+     - 624.2, 473.7, 388.8 ps
+   * - ECO, ``clk``
+     - 512.4 / 626.8 ps
+     - 387.5 / 479.2 ps
+     - 315.0 / 399.8 ps
+     - 624.2, 473.7, 388.8 ps
+   * - both, ``hclk``
+     -
+     -
+     -
+     - 146.4, 106.2, 84.0 ps
+
+The figures are from the hand-off folders of the run of commit ``b3d1836``.
+The core clock's insertion includes the slices' own trees (about 395 ps of
+it at SS) and the root-level clock gates that the idle limit needs. The
+skew of the core domain across both levels, SRAM clock pins included, is
+read by the project's flat check: 96.5 ps at SS in the base (limit 120 ps)
+and 96.4 ps in the ECO revision.
+
+Resets
+------
+
+``rst_n`` (core) enters on the west edge and ``hresetn`` (fabric) on the
+north edge. Both are active low and asynchronous to the clocks: each
+reaches only reset synchronizers of its own domain, which clear at once and
+release on their own clock, so the chip may drive them from any clock or
+none. Each must stay low for at least 16 rising edges of ``clk`` and 16 of
+``hclk``, with both clocks running. The core is out of reset at the second
+rising edge of ``clk`` after ``rst_n`` rises, and the slave at the second
+rising edge of ``hclk`` after ``hresetn`` rises (interface specification,
+section Resets). The SDC bounds each reset pin to its synchronizers by one
+core period, with no hold check.
+
+Port budgets
+------------
+
+The budgets are the specification's, the same in both revisions. Each
+delay counts from the clock's arrival at the block's registers: in the
+handed-off SDC, from the arrival at one register clock pin
+(``-reference_pin``), and the mean arrival in the file's head gives the
+value to add for a tool that takes no reference pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (outside the block)
+     - Output delay (outside the block)
+     - Driver, load
+   * - ``s_axis_*``
+     - ``clk``
+     - 300 ps
+     - 270 ps (``s_axis_tready``)
+     - BUFx4, 4 fF
+   * - ``m_axis_*``
+     - ``clk``
+     - 300 ps (``m_axis_tready``)
+     - 270 ps
+     - BUFx4, 4 fF
+   * - ``ahb_*``
+     - ``hclk``
+     - 600 ps
+     - 600 ps
+     - BUFx4, 10 fF on outputs
+   * - ``scan_in[*]``, ``scan_out[*]`` in the function mode
+     - ``clk``, ``hclk`` (chain 35)
+     - 50 ps
+     - 20 ps
+     - BUFx4, 4 fF
+   * - every port in scan shift
+     - both
+     - 2 ns
+     - 2 ns
+     - BUFx4, 4 fF
+
+Minimum delays are 0 ps on every port: the block meets hold with the chip's
+launch at the clock's arrival and no wire delay. Every input and output is
+registered inside the block, apart from the reset gating of
+``s_axis_tready`` and ``m_axis_tvalid`` (interface specification). The
+neighbors of the stream ports adjoin the west and east edges; the AHB-Lite
+hub is far away, so its budgets are 600 ps each way.
+
+Estimates
+---------
+
+The SRAM macros (``fakeram7_64x256``, ``fakeram_256x64`` and
+``fakeram7_64x28``) have typical views only. They are timed at SS and FF
+under a 10% derate on their cell delays (late and early), so every figure on
+a path that starts or ends at an SRAM is an estimate: the setup and hold
+slacks, the skew with SRAM clock pins, and the Liberty arcs of both levels
+that cross an SRAM. The SRAMs' power is the specification's estimate at full
+activity (1.4 mW for each 64x256, 1.1 mW for each 256x64 and 0.4 mW for each
+64x28), so the power figures and the static IR drop rest on it too. The
+standard cells have views at all three corners.
+
+How the revisions differ
+------------------------
+
+The ECO revision is the base with the ECO rounds applied on its routed
+databases (``doc/eco.rst``, record in ``runs/``): cells resized or swapped to
+another threshold voltage, hold buffers added or taken out, and nets
+rerouted around them. The logic, ports, pins, outline, macros, power grid and
+clock tree are the base's, which the ECO sign-off's frozen check confirms.
+For the chip:
+
+* ``clk`` runs at 666 ps instead of 694 ps, and every core-side budget stays
+  the same in ps;
+* the Liberty arcs change by a few ps where the rounds touched port paths;
+  the insertion delays change by less than 0.1 ps;
+* the slice's round touched 39 of its 79,034 placed instances (0.05%: 37
+  resized, 2 hold buffers added) and the top's 153 of 14,130 (1.08%: 86
+  resized, 67 hold buffers taken out of input paths), by the project's
+  touched-instance check;
+* the input paths whose hold buffers the round took out have less hold
+  margin than in the base, and the worst hold is the same in both
+  revisions: +8.7 ps at the top and +5.7 ps flat, after the specification's
+  8 ps of hold uncertainty;
+* setup at SS is +10.5 ps at the top, +13.8 ps in the slice and +3.6 ps
+  flat, against +17.6, +22.4 and +13.8 ps in the base at 694 ps.
+
+Top-level DRC
+-------------
+
+The sign-off command's DRC deck reads the top on a draw of windows, not the
+whole die, and takes the slices as checked by their own run, in which the
+slice's DRC also reads a draw. The base read 726 of the top's 3,630 windows
+and 160 of the slice's 800, and found no violation; the ECO revision's
+runs read the same windows (``signoff-top-eco-1``, ``signoff-slice-eco-3``)
+and found none either. The router reports no violation on the whole of either level in
+either revision. A full-die DRC run at the chip is still needed.
+
+Requirements not met
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Figure
+     - Cause
+   * - the top is about 2:1
+     - 1.193:1 (655.830 x 549.720 um)
+     - near-square slices in a 2x2 grid, with channels of at most 12 um and
+       the slices at 58% utilization, bound the die near 1.2:1; a 2:1 die
+       would only add empty silicon. Listed in the pending list as
+       ``nfa_engine_aspect``.
+
+The ECO revision meets every other target at 1.5 GHz; the figures of both
+revisions, with the runs that made them, are in the README's targets table.
