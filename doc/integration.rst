@@ -78,8 +78,8 @@ Pins
 ----
 
 The tables are written by ``doc/gen/pin_summary.py`` from the base
-revision's abstract LEF of each level (``build/<level>/abstract/``, run of
-commit ``b3d1836``); the ECO revision's LEFs give the same pins. A pin's side
+revision's abstract LEF of each level (``build/<level>/abstract/``, clean
+release run of commit ``1d7a117``); the ECO revision's LEFs give the same pins. A pin's side
 is the die edge nearest to it.
 
 ``nfa_engine``, 338 signal pins:
@@ -176,12 +176,12 @@ top's M7 pins is outside these figures and is the chip's to budget.
      - ECO
    * - slice, from its M6 pins
      - 1.5%
-     - 0.75% (``signoff-slice-5``)
-     - 0.77% (``signoff-slice-eco-3``)
+     - 0.75% (release run of ``nfa_slice``)
+     - 0.77% (release run of ``nfa_slice_eco``)
    * - top, from its M7 pins
      - 1.0%
-     - 0.54% (``signoff-top-6``)
-     - ECO_TOP_IR
+     - 0.54% (release run of ``nfa_engine``)
+     - 0.55% (release run of ``nfa_engine_eco``)
 
 Clocks
 ------
@@ -236,7 +236,8 @@ and the mean arrival at the registers that the SDC's port delays count from:
      -
      - 146.4, 106.2, 84.0 ps
 
-The figures are from the hand-off folders of the run of commit ``b3d1836``.
+The figures are from the hand-off folders of the clean release run of commit
+``1d7a117`` (``runs/release-1.0.rst``).
 The core clock's insertion includes the slices' own trees (about 395 ps of
 it at SS) and the root-level clock gates that the idle limit needs. The
 skew of the core domain across both levels, SRAM clock pins included, is
@@ -352,8 +353,7 @@ The sign-off command's DRC deck reads the top on a draw of windows, not the
 whole die, and takes the slices as checked by their own run, in which the
 slice's DRC also reads a draw. The base read 726 of the top's 3,630 windows
 and 160 of the slice's 800, and found no violation; the ECO revision's
-runs read the same windows (``signoff-top-eco-1``, ``signoff-slice-eco-3``)
-and found none either. The router reports no violation on the whole of either level in
+runs read the same windows and found none either (``runs/release-1.0.rst``). The router reports no violation on the whole of either level in
 either revision. A full-die DRC run at the chip is still needed.
 
 Requirements not met

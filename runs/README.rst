@@ -450,3 +450,23 @@ record says otherwise. Hold is before hold repair.
      - 0
      -
      - ``eco-1.rst``
+   * - ``signoff-slice-eco-3``
+     - slice
+     - ECO sign-off, whole, at 0.666 ns
+     - +13.8
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 14,356
+     - ``eco-1.rst``
+   * - ``release-1.0``
+     - both
+     - release sign-off of both revisions, clean checkout
+     - base +22.4 (slice), +17.6 (top); ECO +13.8, +10.5
+     - 0
+     - +5.9, +8.7; +5.9, +8.7 (FF)
+     - 0
+     - 0
+     -
+     - ``release-1.0.rst``

@@ -211,7 +211,7 @@ checks (``make eco-checks``, with the activity at 0.666 ns in
      - 0.77%
      - 0.54%
      -
-     - read in the release run
+     - 0.55% (release run)
 
 The flat check at 666 ps gives setup +3.6 ps (``u_merge.head`` to
 ``m_axis_tdata[36]``) and hold +5.7 ps; the top's own worst setup is now
