@@ -146,7 +146,12 @@ ECO check's failing runs and the hand-off check's failing runs all behaved
 as they must. Every figure equals the one of the working checkout's runs
 (``runs/eco-1.rst``, ``runs/signoff-base.rst``). The hand-off folders of
 both revisions match the working checkout's in every view but the GDS files,
-whose bytes differ; that difference was not examined.
+whose bytes differ. Read record by record against the working checkout's,
+each of the four GDS files of this run holds the same records and differs
+only in the dates of its library header and of its structure headers (every
+field of those records is a date): 298 structure headers of 16,007,899
+records in the slice's base GDS, 303 in its ECO GDS, 401 of 21,134,311 in
+the top's base GDS and 404 in its ECO GDS.
 
 Unchecked
 ---------
