@@ -3,7 +3,12 @@
 package nfa_pkg;
 
   // Slice size
-  localparam int POSITIONS = 1792;
+  // The build sets NFA_POSITIONS to size the engine: 1,024 to 1,792 positions
+  // a slice in steps of 256, and 1,792 where no build sets it.
+`ifndef NFA_POSITIONS
+`define NFA_POSITIONS 1792
+`endif
+  localparam int POSITIONS = `NFA_POSITIONS;
   localparam int GROUPS = POSITIONS / 256;
   localparam int SLICES = 4;
 
