@@ -2,14 +2,14 @@
 
 # Set the levels, run folder and budgets
 EQUIV_LEVELS := nfa_slice nfa_engine
-EQUIV_DIR ?= build/equiv
+EQUIV_DIR ?= build/equiv$(SIZE_SUFFIX)
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 600
 EQUIV_RSS_GB ?= 8
 
 # Take the flow's last netlist unless EQUIV_NETLIST names another
-EQUIV_NETLIST_nfa_slice ?= build/nfa_slice/final.v
-EQUIV_NETLIST_nfa_engine ?= build/nfa_engine/final.v
+EQUIV_NETLIST_nfa_slice ?= build/nfa_slice$(SIZE_SUFFIX)/final.v
+EQUIV_NETLIST_nfa_engine ?= build/nfa_engine$(SIZE_SUFFIX)/final.v
 
 # Name the RTL, macros and black boxes of each level
 # The SRAMs are compared as Liberty cells and the slice as a box of the
@@ -25,7 +25,7 @@ EQUIV_MACROS_nfa_engine := fakeram_256x64 fakeram7_64x28
 # The slice needs them, because without them the search gave no answer in
 # a budget of 20 minutes. The top's stages leave the slice undefined and can't be read, and
 # the top is proved in seconds without them.
-EQUIV_HINTS_nfa_slice := build/nfa_slice/synth/stages
+EQUIV_HINTS_nfa_slice := build/nfa_slice$(SIZE_SUFFIX)/synth/stages
 EQUIV_HINTS_nfa_engine :=
 
 # Pick the gate that the bad-input target inverts
@@ -60,7 +60,7 @@ define equiv_prepare
 @mkdir -p $(2)/in
 @echo "equiv: reference of $(1) from $(EQUIV_JSON_$(1))"
 @$(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(call equiv_liberty,$(1))) $(addprefix --blackbox ,$(EQUIV_BOXES_$(1))) \
-  --remove-port scan_out --threads $(EQUIV_THREADS) --findings $(2)/in/reference.findings -o $(2)/in/reference.v \
+  $(addprefix -D ,$(RTL_DEFINES)) --remove-port scan_out --threads $(EQUIV_THREADS) --findings $(2)/in/reference.findings -o $(2)/in/reference.v \
   $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EQUIV_JSON_$(1))) \
   > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; echo "equiv: the reference of $(1) failed"; exit 1; }
 @test -s $(2)/in/reference.v -a -f $(2)/in/reference.v.boxes -a -f $(2)/in/reference.findings

@@ -5,7 +5,7 @@
 # opens on the ideal edge.
 SIM_CHECK_THREADS ?= 4
 SIM_CHECK_RUN = $(SIM_RUN) -nospecify -I. --threads $(SIM_CHECK_THREADS) --build-threads $(SIM_CHECK_THREADS) \
-  --top $(2) -v $(3) -f $(1)
+  $(addprefix -D ,$(RTL_DEFINES)) --top $(2) -v $(3) -f $(1)
 
 # Record how a run ended
 SIM_CHECK_STATUS = --status $(1) --status-ended

@@ -46,7 +46,11 @@ set blackboxes {}
 foreach box [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : {}}] {
   lappend blackboxes -blackbox $box
 }
-read_rtl -top $top {*}$blackboxes {*}$::env(SYNTH_FILES)
+set defines {}
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}] {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$blackboxes {*}$defines {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build with stages and hints for the equivalence checker
