@@ -67,12 +67,13 @@ $(foreach round,$(wordlist 2,$(ECO_ROUNDS_$(LEVEL)),2 3 4 5 6),\
 endif
 
 # Hand-off views of the revision of a level
-# The views come from the revision's routed layout and abstract, and the
-# function mode's SDC reads the period file ahead of the level's own. The
-# top's session reads the slice's ECO views.
+# The views come from the revision's routed layout and abstract, and each
+# mode's SDC reads the period file ahead of the level's own. The top's session
+# reads the slice's ECO views.
 .PHONY: handoff-eco
 handoff-eco:
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) HANDOFF_LAYOUT=$(call eco_build,$(LEVEL))/final \
 	  HANDOFF_ABSTRACT=$(call eco_build,$(LEVEL))/abstract HANDOFF_DIR=$(call eco_build,$(LEVEL))/handoff HANDOFF_BAD_DIR=$(call eco_build,$(LEVEL))/handoff_bad \
 	  HANDOFF_SDC_func="$(ECO_PERIOD_SDC) constraints/$(LEVEL).func.sdc" \
+	  HANDOFF_SDC_shift="$(ECO_PERIOD_SDC) constraints/$(LEVEL).shift.sdc" \
 	  $(foreach block,$(BLOCKS),BLOCK_BUILD_$(block)=$(call eco_build,$(block))) handoff handoff-check-fails

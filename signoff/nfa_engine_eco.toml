@@ -15,7 +15,7 @@ sdc = ["constraints/eco/period.sdc", "constraints/nfa_engine.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nfa_engine.shift.sdc"]
+sdc = ["constraints/eco/period.sdc", "constraints/nfa_engine.shift.sdc"]
 
 # Ports without a budget in the functional mode
 # Clocks, resets and scan ports only need their driver and load here. Scan inputs carry no functional data, so their token budget of 50 ps only keeps every endpoint constrained, and scan outputs get a token output delay of 20 ps.

@@ -12,7 +12,7 @@ sdc = ["constraints/eco/period.sdc", "constraints/nfa_slice.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nfa_slice.shift.sdc"]
+sdc = ["constraints/eco/period.sdc", "constraints/nfa_slice.shift.sdc"]
 
 # Port budgets
 # Every slice port is registered on both sides. Of the 666 ps period the routed
