@@ -368,9 +368,13 @@ Requirements not met
    * - the top is about 2:1
      - 1.193:1 (655.830 x 549.720 um)
      - near-square slices in a 2x2 grid, with channels of at most 12 um and
-       the slices at 58% utilization, bound the die near 1.2:1; a 2:1 die
-       would only add empty silicon. Listed in the pending list as
-       ``nfa_engine_aspect``.
+       the slices at 58% utilization, bound the die near 1.2:1. A 2:1 die
+       that keeps the slices needs a north-south spine 822 um wide (a
+       1,310 x 656 um die, 2.39 times the area, with about 0.493 mm2 almost
+       empty), and one that keeps the west-east spine needs slices of
+       421 x 182 um (2.32:1) at the same area, which are not near square.
+       The Floorplan section of the Engine plan gives the arithmetic. Listed
+       in the pending list as ``nfa_engine_aspect``.
 
 The ECO revision meets every other target at 1.5 GHz; the figures of both
 revisions, with the runs that made them, are in the README's targets table.

@@ -322,12 +322,69 @@ north slices, and the one between the two south slices, is 12 um.
    abstracts, ingress on the west edge, match events on the east and
    AHB-Lite on the north.
 
-The requirements ask for a top of about 2:1. With near-square slices in a
-2x2 grid, 2:1 would need a north-south spine about 480 um wide, about
-0.26 mm2 of almost empty silicon in each of eight engines. The top keeps the
-west-east spine, and its aspect (1.19:1, 655.8 x 549.7 um) follows from the
-grid. The floorplan check judges it against 1.8:1 to 2.2:1, and the miss
-stands in the pending list as ``nfa_engine_aspect``.
+The requirements ask for a top of about 2:1 and for near-square slices, and
+the 2x2 grid can meet only one of the two. The built die is two slice widths,
+a channel and the margins across, and two slice heights, the spine and the
+margins high. With the slice at 317.844 x 240.840 um (76,550 um2, 1.32:1),
+12 um channels, a 59.9 um spine (60 um in whole rows) and 4 um margins, that
+is 655.830 x 549.720 um, or 1.19:1. The two ways to 2:1 compare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Built
+     - A: north-south spine
+     - B: west-east spine
+   * - Slice
+     - 318 x 241 um (1.32:1)
+     - 241 x 318 um (1.32:1)
+     - 421 x 182 um (2.32:1)
+   * - Spine
+     - 59.9 um high
+     - 822 um wide
+     - 59.9 um high
+   * - Die
+     - 656 x 550 um (1.19:1)
+     - 1,310 x 656 um (2.00:1)
+     - 863 x 431 um (2.00:1)
+   * - Die area
+     - 0.361 mm2
+     - 0.860 mm2
+     - 0.372 mm2
+
+In branch A the slices keep their outline and area, and a north-south spine
+stretches the die. Their pins must face that spine, so the west pair turns to
+R90 (pin edge east) and the east pair to R270 (pin edge west). Placed so, the
+present abstract would run its M6 supply pins parallel to the top's M7 straps
+and its M3 and M5 signal pins across their layers' direction, so the branch
+assumes a slice laid out again in the turned outline, 240.8 um wide and
+317.8 um high. The die is then 2 x 317.8 + 12 + 8 = 656 um high, and 2:1 asks
+for twice that across. The slices and margins take 2 x 240.8 + 8 = 490 um of
+it, which leaves a spine 822 um wide. Over the core height of 648 um it covers
+0.532 mm2, while the present spine holds the same logic in 0.0388 mm2. About
+0.493 mm2 of the spine would therefore be almost empty, in each of eight
+engines, and the die grows 2.39 times. The west and east edges would also be
+slice edges, and ingress and match events would have to reach the spine
+through the 12 um channels.
+
+In branch B the west-east spine stays, and the slice changes shape at the same
+area. With the channel, spine and margins as built, a slice w wide and h high
+gives a die 2w + 20 um across and 2h + 68 um high, so 2:1 needs
+w = 2h + 58 um. With wh = 76,550 um2 this is 2h\ :sup:`2` + 58h - 76,550 = 0,
+which gives h = 181.7 um and w = 421.4 um. The slice would then be 2.32:1,
+more elongated than the die it fills, and far from near square. Its seven
+45.25 um stripes fill only 317 um of the 420 um core width, so either 104 um
+of it holds no macro or every stripe widens to 60.0 um. Its three 46.8 um
+macro rows leave 40.2 um of the 181 um core height for the vector and context
+bands, against 99.4 um now, so the band that closes the one-cycle update would
+be a third longer and less than half as high. The far end of the pin span
+moves 69.0 um farther from the die's centre line, on a broadcast that already
+runs up to 190 um.
+
+The top therefore keeps the built grid at 1.19:1. The floorplan check judges
+the aspect against 1.8:1 to 2.2:1, and the miss stands in the pending list as
+``nfa_engine_aspect``.
 
 Power and clocks
 ----------------
