@@ -4,6 +4,16 @@ LEVEL ?= nfa_slice
 NUM_CORES ?= 8
 export NUM_CORES
 
+# Engine size
+# POSITIONS is the positions a slice, 1,024 to 1,792 in steps of 256. The base
+# and ECO revisions have 1,792, and a derivative of another size builds into
+# folders of its own, named after its size (build/nfa_slice_p1024).
+POSITIONS ?= 1792
+export POSITIONS
+SIZE_NAME := $(if $(filter 1792,$(POSITIONS)),,p$(POSITIONS))
+SIZE_SUFFIX := $(if $(SIZE_NAME),_$(SIZE_NAME))
+RTL_DEFINES := NFA_POSITIONS=$(POSITIONS)
+
 # Flow scripts and kits, where the machine sets no location
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -28,7 +38,7 @@ MACROS_nfa_slice := fakeram7_64x256
 MACROS_nfa_engine := fakeram_256x64 fakeram7_64x28
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-BUILD ?= build/$(LEVEL)
+BUILD ?= build/$(LEVEL)$(SIZE_SUFFIX)
 LEVEL_CONFIG := flow/$(LEVEL)/config.mk
 SDC := constraints/$(LEVEL).func.sdc
 DESIGN_JSON := $(firstword $(wildcard designs/$(LEVEL).json) design.json)
@@ -43,7 +53,7 @@ SYNTH_UNGATED := $(SYNTH_UNGATED_$(LEVEL))
 BLOCKS := $(BLOCKS_$(LEVEL))
 MACRO_LEFS := $(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS := $(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-block_build = $(or $(BLOCK_BUILD_$(1)),build/$(1))
+block_build = $(or $(BLOCK_BUILD_$(1)),build/$(1)$(SIZE_SUFFIX))
 BLOCK_LEFS := $(foreach block,$(BLOCKS),$(call block_build,$(block))/abstract/$(block).lef)
 BLOCK_SLOW_LIBS := $(foreach block,$(BLOCKS),$(call block_build,$(block))/abstract/$(block)_slow.lib)
 BLOCK_TYP_LIBS := $(foreach block,$(BLOCKS),$(call block_build,$(block))/abstract/$(block)_typ.lib)
@@ -107,13 +117,14 @@ blocks:
 $(STAMPS)/synth: FORCE blocks
 	@$(STAMP) $@ $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(MACRO_LIBS) $(BLOCK_SLOW_LIBS) \
 	  --set "top=$(LEVEL)" --set "vt=$(SYNTH_VT)" --set "blocks=$(BLOCKS)" --set "ungated=$(SYNTH_UNGATED)" \
+  --set "defines=$(RTL_DEFINES)" \
 	  --set "tool=$(SYNTH_VERSION)"
 
 $(BUILD)/synth/synth.v: $(STAMPS)/synth
 	@echo "== synthesis of $(LEVEL)"
 	@mkdir -p $(BUILD)/synth
 	SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(abspath $(BUILD)/synth) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SYNTH_VT="$(SYNTH_VT)" SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC) SYNTH_UNGATED="$(SYNTH_UNGATED)" \
+	SYNTH_VT="$(SYNTH_VT)" SYNTH_FILES="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(SDC) SYNTH_UNGATED="$(SYNTH_UNGATED)" \
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(BLOCK_SLOW_LIBS)" SYNTH_BLACKBOXES="$(BLOCKS)" \
 	  $(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@grep -h "^Synthesis:" $(BUILD)/synth/synth.log
@@ -220,14 +231,17 @@ $(BUILD)/grt.odb: $(STAMPS)/grt
 	@cat $(BUILD)/reports/grt_overflow.txt
 
 # Detailed route and fill
+# The global route's reserve keeps tracks back for the detailed router, so an
+# edge one track over that reserve still has free tracks, and the route goes on.
+# An edge with no free track stops it.
 $(STAMPS)/route: $(BUILD)/grt.odb FORCE
 	@$(STAMP) $@ $(BUILD)/grt.odb $(BUILD)/grt.sdc $(LEVEL_CONFIG) $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) \
 	  flow/common/write_def.tcl --set "tool=$(ROUTER_VERSION)"
 
 $(BUILD)/route.odb: $(STAMPS)/route
 	@echo "== detailed route of $(LEVEL)"
-	@grep -q "^overflow_final 0 tracks" $(BUILD)/reports/grt_overflow.txt || \
-	  { echo "route: the global route overflows, see $(BUILD)/reports/grt_overflow.txt"; exit 1; }
+	@grep -q "^overflow_final_free_tracks yes" $(BUILD)/reports/grt_overflow.txt || \
+	  { echo "route: the global route overflows with no free track, see $(BUILD)/reports/grt_overflow.txt"; exit 1; }
 	mkdir -p $(RESULTS) $(BUILD)/reports
 	cp $(BUILD)/grt.odb $(RESULTS)/5_1_grt.odb
 	cp $(BUILD)/grt.sdc $(RESULTS)/5_1_grt.sdc
@@ -242,12 +256,14 @@ $(BUILD)/route.odb: $(STAMPS)/route
 # The router's final report writes the netlist and the extracted parasitics
 # used by the hand-off and by the project's own checks.
 # An ECO revision names its last round's database in ROUTED, and the base's scan chains.
+# The GDS headers take a fixed date, so that a rebuild of one layout has the same bytes.
 FINAL_VIEWS := def v spef sdc gds
 ROUTED ?= $(BUILD)/route
 SCAN_CHAINS ?= $(BUILD)/scan_chains.tsv
+GDS_DATE := 2000-01-01T00:00:00
 $(STAMPS)/final: $(ROUTED).odb FORCE
-	@$(STAMP) $@ $(ROUTED).odb $(ROUTED).sdc $(LEVEL_CONFIG) $(ROUTE_CONFIG) $(BLOCK_GDS) \
-	  --set "tool=$(ROUTER_VERSION)"
+	@$(STAMP) $@ $(ROUTED).odb $(ROUTED).sdc $(LEVEL_CONFIG) $(ROUTE_CONFIG) $(BLOCK_GDS) flow/common/gds_dates.py \
+	  --set "tool=$(ROUTER_VERSION)" --set "gds_date=$(GDS_DATE)"
 
 $(BUILD)/final.odb: $(STAMPS)/final
 	@echo "== fill and GDS of $(LEVEL)"
@@ -257,6 +273,7 @@ $(BUILD)/final.odb: $(STAMPS)/final
 	cp $(SCAN_CHAINS) $(RESULTS)/scan_chains.tsv
 	$(ORFS_ROUTE) do-finish do-gds ADDITIONAL_GDS="$(abspath $(BLOCK_GDS))"
 	for view in $(FINAL_VIEWS); do cp $(RESULTS)/6_final.$$view $(BUILD)/final.$$view; done
+	python3 flow/common/gds_dates.py $(BUILD)/final.gds --date $(GDS_DATE)
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb.tmp
 	$(call RUN_SCRIPT,flow/common/report_layout.tcl,final_report) ODB_FILE=$(abspath $(BUILD)/final.odb.tmp) \
 	  PARASITICS=extraction SPEF_FILE=$(abspath $(BUILD)/final.spef) LAYOUT_REPORT=$(abspath $(BUILD)/reports/final_timing.txt) > /dev/null
@@ -288,11 +305,11 @@ include flow/handoff.mk
 # The die's aspect also goes to the project's checks, where the pending list can hold its miss.
 CHECK_ASPECT_nfa_engine := 2.0:0.2
 check: $(BUILD)/place.odb
-	mkdir -p build/checks
+	mkdir -p $(CHECKS_OUT)
 	$(call RUN_SCRIPT,flow/common/check_floorplan.tcl,check_floorplan) ODB_FILE=$(abspath $(BUILD)/place.odb) \
 	  CHECK_OUTLINE=$(abspath $(BUILD)/outline.json) CHECK_ASPECT=$(CHECK_ASPECT_$(LEVEL)) \
-	  CHECK_PENDING=$(abspath signoff/pending) \
-	  $(if $(CHECK_ASPECT_$(LEVEL)),CHECK_RESULT=$(abspath build/checks/$(LEVEL)_aspect.txt)) | grep "^check"
+	  CHECK_PENDING=$(abspath signoff/pending) CHECK_ASPECT_KEY=$(CHECK_KEY_PREFIX)$(LEVEL)_aspect \
+	  $(if $(CHECK_ASPECT_$(LEVEL)),CHECK_RESULT=$(abspath $(CHECKS_OUT)/$(LEVEL)_aspect.txt)) | grep "^check"
 
 # Show that the aspect's miss fails the check without its pending row
 check-aspect-fails: $(BUILD)/place.odb
@@ -342,9 +359,10 @@ include eco/eco.mk
 # runs, and the target fails at the end if a step failed or a check missed
 # outside the pending list. SIGNOFF_ARGS goes to the sign-off command, such as --record
 # after a change that moves the recorded figures.
-# SIGNOFF_REVISIONS=base leaves the ECO revision out.
+# SIGNOFF_REVISIONS names the builds to judge: base, the ECO revision eco, and
+# the derivative of 1,024 positions a slice p1024.
 SIGNOFF_ARGS ?=
-SIGNOFF_REVISIONS ?= base eco
+SIGNOFF_REVISIONS ?= base eco p1024
 SIGNOFF_BASE_STEPS := \
   "$(MAKE) --no-print-directory LEVEL=nfa_slice all" \
   "$(MAKE) --no-print-directory LEVEL=nfa_engine all" \
@@ -372,11 +390,26 @@ SIGNOFF_ECO_STEPS := \
   "$(MAKE) --no-print-directory LEVEL=nfa_slice checks-fails-eco-touched" \
   "$(MAKE) --no-print-directory LEVEL=nfa_slice handoff-eco" \
   "$(MAKE) --no-print-directory LEVEL=nfa_engine handoff-eco"
-SIGNOFF_STEPS = $(SIGNOFF_BASE_STEPS) $(if $(filter eco,$(SIGNOFF_REVISIONS)),$(SIGNOFF_ECO_STEPS))
+SIGNOFF_P1024 := $(MAKE) --no-print-directory POSITIONS=1024
+SIGNOFF_P1024_STEPS := \
+  "$(SIGNOFF_P1024) LEVEL=nfa_slice all" \
+  "$(SIGNOFF_P1024) LEVEL=nfa_engine all" \
+  "signoff run signoff/nfa_slice_p1024.toml $(SIGNOFF_ARGS)" \
+  "signoff run signoff/nfa_engine_p1024.toml $(SIGNOFF_ARGS)" \
+  "$(SIGNOFF_P1024) four-state" \
+  "$(SIGNOFF_P1024) LEVEL=nfa_slice scan-flush" \
+  "$(SIGNOFF_P1024) LEVEL=nfa_engine scan-flush" \
+  "$(SIGNOFF_P1024) activity" \
+  "$(SIGNOFF_P1024) checks-nfa_slice" \
+  "$(SIGNOFF_P1024) checks-nfa_engine" \
+  "$(SIGNOFF_P1024) LEVEL=nfa_slice handoff" \
+  "$(SIGNOFF_P1024) LEVEL=nfa_engine handoff"
+SIGNOFF_STEPS = $(SIGNOFF_BASE_STEPS) $(if $(filter eco,$(SIGNOFF_REVISIONS)),$(SIGNOFF_ECO_STEPS)) \
+  $(if $(filter p1024,$(SIGNOFF_REVISIONS)),$(SIGNOFF_P1024_STEPS))
 
 .PHONY: signoff
 signoff:
-	@rm -f build/checks/nfa_*.txt build/checks/eco/nfa_*.txt
+	@rm -f build/checks/nfa_*.txt build/checks/eco/nfa_*.txt build/checks/p1024/nfa_*.txt
 	@failed=(); \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -396,7 +429,13 @@ ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout
 	@echo "ci: every step passed"
 
-ci-function: repo-files repo-files-fails $(foreach level,$(CI_LEVELS),ci-bench-$(level)) ci-mutants
+ci-function: repo-files repo-files-fails $(foreach level,$(CI_LEVELS),ci-bench-$(level)) ci-bench-p1024 ci-mutants
+
+# Bench of the derivative, at 1,024 positions a slice
+.PHONY: ci-bench-p1024
+ci-bench-p1024:
+	@echo "== bench of nfa_engine at 1,024 positions a slice"
+	signoff run signoff/nfa_engine_p1024.toml --only lock,design,bench --out $(CI_DIR)/nfa_engine_p1024_bench
 
 # Tracked files: no empty file outside the pending lists, no shell specials in a name
 .PHONY: repo-files repo-files-fails

@@ -2,7 +2,7 @@
 
 include tools/sim_checks.mk
 
-ACTIVITY_DIR ?= build/checks/activity
+ACTIVITY_DIR ?= build/checks/activity$(SIZE_SUFFIX)
 ACTIVITY_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ACTIVITY_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 ACTIVITY_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')

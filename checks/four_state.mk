@@ -2,7 +2,7 @@
 
 include tools/sim_checks.mk
 
-FOUR_STATE_DIR := build/checks/four_state
+FOUR_STATE_DIR := build/checks/four_state$(SIZE_SUFFIX)
 FOUR_STATE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FOUR_STATE_MODELS := $(wildcard rtl/models/*.sv)
 FOUR_STATE_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

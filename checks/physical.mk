@@ -1,19 +1,22 @@
 # Physical and timing checks of the final layouts
 
-CHECKS_OUT := build/checks
+# A derivative of another size keeps its results in a folder of its own, and
+# its keys in the pending list begin with its name (p1024_nfa_engine_aspect).
+CHECKS_OUT := build/checks$(if $(SIZE_NAME),/$(SIZE_NAME))
+CHECK_KEY_PREFIX := $(if $(SIZE_NAME),$(SIZE_NAME)_)
 CHECKS_WORK := $(CHECKS_OUT)/work
 CHECKS_BAD := $(CHECKS_OUT)/bad
 CHECK_JUDGE := python3 checks/judge.py
 
 # Final layout of each level, named without its suffix (.odb, .def, .v, .spef)
-CHECK_LAYOUT_nfa_slice ?= build/nfa_slice/final
-CHECK_LAYOUT_nfa_engine ?= build/nfa_engine/final
-CHECK_OUTLINE ?= build/nfa_slice/outline.json
-CHECK_BLOCK_LEF ?= build/nfa_slice/abstract/nfa_slice.lef
-CHECK_BLOCK_TYP_LIB ?= build/nfa_slice/abstract/nfa_slice_typ.lib
+CHECK_LAYOUT_nfa_slice ?= build/nfa_slice$(SIZE_SUFFIX)/final
+CHECK_LAYOUT_nfa_engine ?= build/nfa_engine$(SIZE_SUFFIX)/final
+CHECK_OUTLINE ?= build/nfa_slice$(SIZE_SUFFIX)/outline.json
+CHECK_BLOCK_LEF ?= build/nfa_slice$(SIZE_SUFFIX)/abstract/nfa_slice.lef
+CHECK_BLOCK_TYP_LIB ?= build/nfa_slice$(SIZE_SUFFIX)/abstract/nfa_slice_typ.lib
 
 # Activity of the bench's RTL runs, and the scope of each level in it
-CHECK_ACTIVITY_DIR ?= build/checks/activity
+CHECK_ACTIVITY_DIR ?= build/checks/activity$(SIZE_SUFFIX)
 CHECK_SCOPE_nfa_engine ?= nfa_engine_tb/dut
 CHECK_SCOPE_nfa_slice ?= nfa_engine_tb/dut/u_slice0
 

@@ -2,11 +2,11 @@
 
 include tools/scan_sim.mk
 
-SCAN_DIR ?= build/checks_scan
-SCAN_NETLIST ?= build/$(LEVEL)/final.v
-SCAN_CHAINS ?= build/$(LEVEL)/scan_chains.tsv
-SCAN_BLOCK_NETLISTS ?= $(foreach block,$(BLOCKS),build/$(block)/final.v)
-SCAN_BLOCK_CHAINS ?= $(foreach block,$(BLOCKS),$(block)=build/$(block)/scan_chains.tsv)
+SCAN_DIR ?= build/checks_scan$(SIZE_SUFFIX)
+SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.tsv
+SCAN_BLOCK_NETLISTS ?= $(foreach block,$(BLOCKS),$(call block_build,$(block))/final.v)
+SCAN_BLOCK_CHAINS ?= $(foreach block,$(BLOCKS),$(block)=$(call block_build,$(block))/scan_chains.tsv)
 SCAN_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # Shift every chain of the level with scan_en held high

@@ -68,11 +68,13 @@ handoff-check-fails:
 	  { echo "handoff-check-fails: the renamed LEF cell was not reported"; exit 1; }
 	@echo "handoff-check-fails: the check failed on the bad folder, as it must"
 
-# Hand-off views of both levels in both revisions
-# The ECO revision is built first where its inputs changed; each folder is
-# checked, and the check is shown to fail on a bad copy of it.
+# Hand-off views of both levels in both revisions and in the derivative
+# The ECO revision and the derivative are built first where their inputs
+# changed; each folder is checked, and the check is shown to fail on a bad copy of it.
 handoff-all:
 	$(MAKE) --no-print-directory LEVEL=nfa_engine eco
+	$(MAKE) --no-print-directory LEVEL=nfa_engine POSITIONS=1024 all
 	$(foreach level,nfa_slice nfa_engine,$(MAKE) --no-print-directory LEVEL=$(level) handoff handoff-check-fails && \
-	  $(MAKE) --no-print-directory LEVEL=$(level) handoff-eco &&) true
-	@echo "handoff-all: build/nfa_slice/handoff build/nfa_engine/handoff build/nfa_slice_eco/handoff build/nfa_engine_eco/handoff"
+	  $(MAKE) --no-print-directory LEVEL=$(level) handoff-eco && \
+	  $(MAKE) --no-print-directory LEVEL=$(level) POSITIONS=1024 handoff handoff-check-fails &&) true
+	@echo "handoff-all: $(foreach build,nfa_slice nfa_engine nfa_slice_eco nfa_engine_eco nfa_slice_p1024 nfa_engine_p1024,build/$(build)/handoff)"

@@ -77,7 +77,7 @@ set aspect_text [format "%.2f:1 (%.3f x %.3f um)" $aspect [um [$die dx]] [um [$d
 if {[info exists ::env(CHECK_ASPECT)] && $::env(CHECK_ASPECT) ne ""} {
   lassign [split $::env(CHECK_ASPECT) :] aspect_target aspect_tolerance
   set aspect_met [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}]
-  set aspect_key "[$block getName]_aspect"
+  set aspect_key [expr {[info exists ::env(CHECK_ASPECT_KEY)] ? $::env(CHECK_ASPECT_KEY) : "[$block getName]_aspect"}]
   set listed 0
   if {[info exists ::env(CHECK_PENDING)] && [file exists $::env(CHECK_PENDING)]} {
     set handle [open $::env(CHECK_PENDING)]

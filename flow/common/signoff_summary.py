@@ -18,17 +18,20 @@ with open(pending_path) as rows:
 
 # Judge each result line of the project's checks
 misses = []
-# The ECO revision's results stand in eco/ and are keyed eco_<name>
+# The ECO revision's results stand in eco/ and are keyed eco_<name>, and a
+# derivative's in a folder named after its size (p1024/, keyed p1024_<name>)
 results = sorted(glob.glob(os.path.join(checks_dir, "nfa_*.txt")))
-results += sorted(glob.glob(os.path.join(checks_dir, "eco", "nfa_*.txt")))
+builds = [name for name in sorted(os.listdir(checks_dir)) if re.fullmatch(r"eco|p[0-9]+", name)]
+for build in builds:
+    results += sorted(glob.glob(os.path.join(checks_dir, build, "nfa_*.txt")))
 if not results:
     print(f"signoff: no results of the project's checks in {checks_dir}")
     sys.exit(1)
 print(f"{'key':36} {'figure':>14}  verdict")
 for path in results:
     key = os.path.basename(path)[:-4]
-    if os.path.basename(os.path.dirname(path)) == "eco":
-        key = "eco_" + key
+    if os.path.dirname(path) != checks_dir.rstrip("/"):
+        key = os.path.basename(os.path.dirname(path)) + "_" + key
     with open(path) as result:
         text = result.read().split()
     if len(text) != 3 or text[2] not in ("PASS", "MISS"):

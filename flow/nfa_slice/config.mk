@@ -31,8 +31,9 @@ export SCAN_EN_FREE = 1
 
 # Floorplan
 # The outline follows from the first synthesis; outline.tcl writes outline.mk.
+# Each 256-position group takes one stripe of macros, which the scripts count.
 export OUTLINE_UTILIZATION = 58
-export MACRO_STRIPES = 7
+export OUTLINE_ASPECT_MAX = 1.2
 export MACRO_STRIPE_WIDTH = 45.25
 export MACRO_CHANNEL_WIDTH = 12
 export VECTOR_BAND_SHARE = 0.6

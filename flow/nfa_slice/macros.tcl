@@ -69,11 +69,28 @@ if {$a_y + $macro_height > $context_y} {
   utl::error FLW 902 "The core is too low for three macro rows"
 }
 
-# Place each stripe's macros behind its channel on the pin side
-# The stripe pitch is no multiple of the site, so macros stand on the manufacturing grid only.
+# Count the stripes, one for each group
+set stripes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {(^|[./])u_reach_b_g} [$inst getName]]} {
+    incr stripes
+  }
+}
+
+# Widen every channel by whole sites where the core is wider than its stripes
+# Fewer stripes carry the same buses between the bands, so each channel takes a
+# share of the spare width. The stripe pitch is no multiple of the site, so
+# macros stand on the manufacturing grid only.
+set site_width [$site getWidth]
 set stripe_width [expr {round($::env(MACRO_STRIPE_WIDTH) * $dbu)}]
-set channel [expr {round($::env(MACRO_CHANNEL_WIDTH) * $dbu)}]
-for {set group 0} {$group < $::env(MACRO_STRIPES)} {incr group} {
+set spare [expr {max(0, ($core_ux - $core_lx - $stripes * $stripe_width) / $stripes / $site_width) * $site_width}]
+set stripe_width [expr {$stripe_width + $spare}]
+set channel [expr {$stripe_width - $macro_width}]
+puts [format "Stripes: %d of %.3f um, with channels of %.3f um" $stripes \
+  [expr {double($stripe_width) / $dbu}] [expr {double($channel) / $dbu}]]
+
+# Place each stripe's macros behind its channel on the pin side
+for {set group 0} {$group < $stripes} {incr group} {
   set x [expr {$core_lx + $group * $stripe_width + $channel}]
   if {$x + $macro_width > $core_ux} {
     utl::error FLW 903 "Stripe $group does not fit in the core"
@@ -98,10 +115,10 @@ puts [format "Bands: vector %.3f um high, context %.3f um high" \
 # channel's tracks to the wires. Repair may still use them, since the blockage
 # is soft.
 set row_halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
-for {set group 0} {$group < $::env(MACRO_STRIPES)} {incr group} {
+for {set group 0} {$group < $stripes} {incr group} {
   set x [expr {$core_lx + $group * $stripe_width}]
   set blockage [odb::dbBlockage_create $block $x [expr {$a_y - $row_halo}] \
     [expr {$x + $channel}] [expr {$a_y + $macro_height + $row_halo}]]
   $blockage setSoft
 }
-puts "Channels: soft placement blockages in the $::env(MACRO_STRIPES) channels of the A row"
+puts "Channels: soft placement blockages in the $stripes channels of the A row"
