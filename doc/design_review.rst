@@ -6,8 +6,9 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below has its failing case, its fix (now in the plan and
 the interface specification) and the bench run, test or flow run that covers
-it. A second reading of the plan added the cases R1 to R4, and a review of
-the first routed revision added R5 to R9. The status of each
+it. A second reading of the plan added the cases R1 to R4, a review of
+the first routed revision added R5 to R9, and a review of release 1.0 added
+R10 to R13. The status of each
 covering run is in the verification plan, and every target that is not met
 stands in ``signoff/pending`` with its figure and cause.
 
@@ -205,3 +206,46 @@ stands in ``signoff/pending`` with its figure and cause.
        invariants that made them unreachable, each shown to fail on a
        planted fault.
      - every bench run, and ``runs/bench.rst`` (``bench-4``)
+   * - R10
+     - The ECO revision's shift mode bounded the resets and the clock
+       crossings at the base's 694 ps. Its configurations and hand-off read
+       the period file only ahead of the function mode's SDC, so the shift
+       mode's SDC fell back on its default, and the sign-off command's
+       ``max_delays_ns`` read 1.36 ns (0.666 + 0.694) for the ECO top.
+     - medium
+     - Each revision reads its period file in both modes, in the sign-off
+       configurations, the flat timing and the hand-off SDCs.
+     - ``signoff/nfa_slice_eco.toml`` and ``signoff/nfa_engine_eco.toml``
+       signed off again, and the hand-off check of the ECO SDCs
+   * - R11
+     - The top's aspect was argued for one branch only. The plan gave the
+       north-south spine that a 2:1 outline with unchanged slices needs, but
+       not the slice shape that a 2:1 die with the west-east spine needs.
+     - low
+     - Both branches are written with their arithmetic in the plan, the
+       integration guide and the pending row: a north-south spine 822 um
+       wide (a 1,310 x 656 um die, 2.39 times the area, about 0.493 mm2
+       almost empty), or slices of 421 x 182 um (2.32:1) at the same
+       76,550 um2, which are not near square.
+     - ``make LEVEL=nfa_engine check``, whose aspect line reads
+       ``1.19:1 (655.830 x 549.720 um), target 2.0:1 +- 0.2, listed as
+       nfa_engine_aspect``
+   * - R12
+     - The hand-off GDS files were not reproducible. Two builds of one commit
+       differed in the dates of their library and structure headers, so the
+       checksums of a rebuilt hand-off could not be compared with the
+       released ones.
+     - low
+     - The final GDS of every build, which sign-off reads and the hand-off
+       copies, has its header dates set to one fixed time.
+     - two builds of one commit with equal checksums (``runs/release-1.1.rst``)
+   * - R13
+     - The bench failed at 1,024 positions a slice, which the requirements
+       accept. Three runs loaded patterns at fixed positions beyond the end
+       of a 1,024-position slice (``streams`` at 1100 in slice 2, ``decode``
+       at 1200 in slice 1, ``reload`` at 1500 in slice 3).
+     - medium
+     - The bench places those patterns from the size that ``PARAMS`` reads,
+       so every run passes at 1,024, 1,280, 1,536 and 1,792 positions, and
+       CI runs the bench at 1,024 and 1,792.
+     - every bench run at each size (``runs/bench.rst``)

@@ -1,0 +1,112 @@
+# Engine top level sign-off, derivative of 1,024 positions a slice
+
+include = "signoff/nfa_engine.limits.toml"
+design = "designs/nfa_engine_p1024.json"
+name = "nfa_engine_p1024"
+
+[vars]
+slice = "build/nfa_slice_p1024/abstract"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nfa_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nfa_engine.shift.sdc"]
+
+# Ports without a budget in the functional mode
+# Clocks, resets and scan ports only need their driver and load here. Scan inputs carry no functional data, so their token budget of 50 ps only keeps every endpoint constrained, and scan outputs get a token output delay of 20 ps.
+[[timing.port]]
+name = ["clk", "hclk", "rst_n", "hresetn", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.02]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Macros
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "nfa_slice"
+lef = "$slice/nfa_slice.lef"
+gds = "build/nfa_slice_p1024/final.gds"
+report = "build/signoff/nfa_slice_p1024/report.json"
+lib = { slow = "$slice/nfa_slice_slow.lib", typical = "$slice/nfa_slice_typ.lib", fast = "$slice/nfa_slice_fast.lib" }
+
+# Inputs that the interface leaves unread
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[16]", "ahb_addr[17]", "ahb_addr[18]", "ahb_addr[19]", "ahb_addr[20]", "ahb_addr[21]",
+  "ahb_addr[22]", "ahb_addr[23]", "ahb_addr[24]", "ahb_addr[25]", "ahb_addr[26]", "ahb_addr[27]",
+  "ahb_addr[28]", "ahb_addr[29]", "ahb_addr[30]", "ahb_addr[31]"]
+reason = "the slave decodes ahb_addr[15:0] and ignores the upper bits, since the fabric's decoder selects the engine by ahb_sel"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot"]
+reason = "bursts are served as single transfers, and protection is ignored, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only ahb_trans[1] tells an active transfer from IDLE and BUSY"
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset port, which clears the core and port reset synchronizers at once and is released on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+reason = "the fabric reset port, which clears the fabric reset synchronizer at once and is released on hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage", "u_fabric_reset.second_stage"]
+reason = "each domain learns of the other's reset through a two-stage synchronizer of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_core_regs.acknowledge"]
+reason = "the request and acknowledge levels of the AHB-Lite crossing, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata"]
+reason = "held while the request is high, and captured through a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.response_ok", "u_core_regs.response_rdata"]
+reason = "held while the acknowledge is high, and taken by the slave only once it sees the synchronized acknowledge"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[files]
+synth = "build/nfa_engine_p1024/synth/synth.v"
+def = "build/nfa_engine_p1024/final.def"
+gds = "build/nfa_engine_p1024/final.gds"
