@@ -34,10 +34,12 @@ Levels
      - 3 ``fakeram_256x64``, 2 ``fakeram7_64x28``
 
 The slice is hardened once and placed four times. The sizing parameter
-``POSITIONS`` (positions a slice, 1,024 to 1,792 in steps of 256) is set in
-``rtl/nfa_pkg.sv``, and each macro set of a slice has ``POSITIONS``/256
-macros. The chosen value and the cell counts that decided it are in the
-sizing section below.
+``POSITIONS`` (positions a slice, 1,024 to 1,792 in steps of 256) is chosen
+by the build through the define ``NFA_POSITIONS``, which synthesis, the
+design configuration and the simulations pass, and is 1,792 where no build
+sets it. Each macro set of a slice has ``POSITIONS``/256 macros. The chosen
+value and the cell counts that decided it are in the sizing section below,
+and the derivative of 1,024 positions has a section of its own.
 
 Clocks, resets and modes
 ------------------------

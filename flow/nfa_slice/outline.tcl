@@ -70,8 +70,8 @@ proc solve_height {width} {
 
 # Widen the core past its stripes until it is near square
 # Few stripes would otherwise give a tall slice. A square core of four stripes
-# left its two bands a fifth denser than the base's, and its global route
-# overflowed, so the core stops widening at OUTLINE_ASPECT_MAX.
+# left its two bands a third denser in cell area than the base's, and its
+# global route overflowed, so the core stops widening at OUTLINE_ASPECT_MAX.
 set width $stripes_width
 set height [solve_height $width]
 while {$height > $::env(OUTLINE_ASPECT_MAX) * $width} {
