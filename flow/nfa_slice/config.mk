@@ -34,6 +34,11 @@ export SCAN_EN_FREE = 1
 # Each 256-position group takes one stripe of macros, which the scripts count.
 export OUTLINE_UTILIZATION = 58
 export OUTLINE_ASPECT_MAX = 1.2
+# The core is a whole number of eight-row blocks (2.16 um), the period at which
+# rows and M4 tracks repeat, so that the top's M4 tracks lie as far from each
+# slice edge as in the base. A slice of another height left the top's M4
+# wires next to the south slices' edge with end-of-line spacing faults.
+export OUTLINE_ROW_MULTIPLE = 8
 export MACRO_STRIPE_WIDTH = 45.25
 export MACRO_CHANNEL_WIDTH = 12
 export VECTOR_BAND_SHARE = 0.6

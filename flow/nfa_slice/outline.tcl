@@ -65,7 +65,8 @@ proc solve_height {width} {
   set taps_per_um [expr {$band_taps / $row_height * $tap_area}]
   set taps_fixed [expr {$macro_rows_height / $row_height * ($channel_taps - $band_taps) * $tap_area}]
   set height [expr {($cell_area + $macro_area + $taps_fixed) / ($utilization * $width - $taps_per_um)}]
-  expr {ceil($height / $row_height) * $row_height}
+  set rows [expr {round(ceil($height / $row_height) / double($::env(OUTLINE_ROW_MULTIPLE))) * $::env(OUTLINE_ROW_MULTIPLE)}]
+  expr {$rows * $row_height}
 }
 
 # Widen the core past its stripes until it is near square
