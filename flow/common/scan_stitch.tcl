@@ -120,6 +120,32 @@ dict for {clock members} $flops {
   }
 }
 
+# Bar the first stages that buffers hide from chain ends
+# A buffer between a crossing's source and its first stage hides the other
+# clock from the search above. Such a stage keeps its place in the order, but
+# no chain may end on it.
+set barred_ends $first_stages
+dict for {clock members} $flops {
+  foreach member $members {
+    set inst [lindex $member 0]
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set source [$driver getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+        if {[dict exists $clock_of $source] && [dict get $clock_of $source] ne $clock} {
+          dict set barred_ends $inst 1
+        }
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+  }
+}
+
 # Order each clock's flops along bands that run back and forth
 proc band_order {members band} {
   set keyed {}
@@ -255,14 +281,17 @@ dict for {clock count} $chains_per_clock {
     utl::error FLW 923 "SCAN_CHAINS names $clock, which clocks no scan flop"
   }
   set order [join_stages [band_order [dict get $flops $clock] $band] $first_stages]
+  while {[llength $order] > 1 && [dict exists $barred_ends [lindex $order end]]} {
+    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  }
   set total [llength $order]
   set start 0
   for {set chain 0} {$chain < $count} {incr chain} {
     set end [expr {($chain + 1) * $total / $count - 1}]
-    while {[dict exists $first_stages [lindex $order $end]] && $end + 1 < $total} {
+    while {[dict exists $barred_ends [lindex $order $end]] && $end + 1 < $total} {
       incr end
     }
-    if {[dict exists $first_stages [lindex $order $end]]} {
+    if {[dict exists $barred_ends [lindex $order $end]]} {
       utl::error FLW 924 "Chain $port on $clock would end on a synchronizer's first stage"
     }
     set members [lrange $order $start $end]
@@ -375,4 +404,4 @@ foreach inst [$block getInsts] {
 puts $report "scan_en tree: $buffers buffers in $level levels, at most $fanout loads each"
 close $report
 
-puts "Scan stitch: $port chains, [dict size $first_stages] synchronizer first stages, $buffers scan_en buffers"
+puts "Scan stitch: $port chains, [dict size $first_stages] synchronizer first stages and [expr {[dict size $barred_ends] - [dict size $first_stages]}] behind buffers, $buffers scan_en buffers"
