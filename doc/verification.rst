@@ -133,11 +133,12 @@ too short to measure.
 
 An event burst is timed from the cycle in which its first event is taken to
 the cycle in which its last is taken, both counted. The burst of one slice
-is timed over all 112 events, and its window must be exactly 112 cycles
-long. The burst of four slices is timed over the events taken while two or
-more slices owe events, at least 48 events must be taken in that state, and
-its window may be 2 cycles longer than the number of events in it, because
-the slices do not start and finish owing events in the same cycle.
+is timed over all of its events, 16 in each group (112 at 1,792 positions),
+and its window must be exactly as many cycles long. The burst of four slices
+is timed over the events taken while two or more slices owe events, at
+least 48 events must be taken in that state, and its window may be 2 cycles
+longer than the number of events in it, because the slices do not start and
+finish owing events in the same cycle.
 
 The RTL relies on three internal rules that the bench cannot reach, because
 the sign-off command keeps the bench out of the design. They are written as
@@ -218,10 +219,10 @@ The references to findings are to the Design review document.
        ``m_axis_tready``, in all four slices (``x``) under a random one,
        ``m_axis_tready`` low until ingress stops and then released, ingress
        gaps, and event bursts from four slices. Last, with
-       ``m_axis_tready`` high, one byte that completes 112 patterns of slice
-       0 and one that completes 160 patterns of all four slices are each sent
-       twice into an idle engine, and each burst is checked for one event a
-       cycle.
+       ``m_axis_tready`` high, one byte that completes 16 patterns in each
+       group of slice 0 and one that completes those and 16 more in each
+       other slice are each sent twice into an idle engine, and each burst
+       is checked for one event a cycle.
      - findings 1, 2 (stalls) and 13
    * - ``+test=decode``
      - ``%61b``, ``%4z``, ``%%41``, case folding, escapes split across

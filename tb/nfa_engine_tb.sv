@@ -543,8 +543,9 @@ module nfa_engine_tb;
     positions = int'(item.rdata[15:0]);
     slices = int'(item.rdata[23:16]);
     groups = positions / 256;
-    if (slices != SLICES || positions < 256 || positions > MAX_POSITIONS || positions % 256 != 0) begin
-      fail($sformatf("PARAMS reads 0x%08h, the bench takes 4 slices of 256 to %0d positions", item.rdata, MAX_POSITIONS));
+    if (slices != SLICES || positions < MIN_POSITIONS || positions > MAX_POSITIONS || positions % 256 != 0) begin
+      fail($sformatf("PARAMS reads 0x%08h, the bench takes 4 slices of %0d to %0d positions", item.rdata,
+                     MIN_POSITIONS, MAX_POSITIONS));
       $finish;
     end
     note($sformatf("PARAMS 0x%08h: %0d slices of %0d positions, %0d groups", item.rdata, slices, positions, groups));
@@ -1010,7 +1011,7 @@ module nfa_engine_tb;
     void'(set.add(0, 255, "ab"));
     void'(set.add(1, 700, "x"));
     void'(set.add(1, 256 * groups - 1, "k"));
-    void'(set.add(2, 1100, "x"));
+    void'(set.add(2, 256 * (groups - 3) + 76, "x"));
     void'(set.add(2, 40, "kk"));
     void'(set.add(3, positions - 1, "x"));
     void'(set.add(3, 511, "[a-k]+z"));
@@ -1175,21 +1176,24 @@ module nfa_engine_tb;
     shared_events++;
   endfunction
 
-  // Send one byte that completes 112 patterns of slice 0, or 160 of all slices, and time the events leaving
+  // Send one byte that completes 16 patterns in every group of slice 0, or those and 48 in the other slices, and
+  // time the events leaving
   // With m_axis_tready high the merge queue stays empty, so one event must leave every cycle. A window runs
   // from the cycle of its first event taken to that of its last, both counted. The window of one slice holds
-  // all 112 events and must be exactly 112 cycles long. That of four slices holds the events taken while two
+  // all its events and must be exactly as many cycles long. That of four slices holds the events taken while two
   // or more slices owe events (at least 48), and may exceed its event count by 2 cycles for its ends.
   task automatic event_rate();
     longint target;
     longint window;
     int count;
+    int single;
+    single = 16 * groups;
     load(slot_tables());
     set_enable(1'b1);
     for (int round = 0; round < 4; round++) begin
       wait_idle();
       wait_cycles(100);
-      count = round % 2 ? 160 : 112;
+      count = round % 2 ? single + 48 : single;
       target = board.events_taken + count;
       burst_first = -1;
       burst_last = -1;
@@ -1204,7 +1208,7 @@ module nfa_engine_tb;
 
       // Check one slice's burst
       if (round % 2 == 0) begin
-        note($sformatf("streams: 112 events of one slice in %0d cycles", window));
+        note($sformatf("streams: %0d events of one slice in %0d cycles", count, window));
         if (window > count)
           fail($sformatf("event rate: %0d events of one slice in %0d cycles with the merge queue empty, fewer than one a cycle",
                          count, window));
@@ -1212,8 +1216,8 @@ module nfa_engine_tb;
       end
 
       // Check the shared part of a four-slice burst
-      note($sformatf("streams: 160 events of four slices in %0d cycles, %0d in %0d cycles with two or more owing",
-                     window, shared_events, shared_last - shared_first + 1));
+      note($sformatf("streams: %0d events of four slices in %0d cycles, %0d in %0d cycles with two or more owing",
+                     count, window, shared_events, shared_last - shared_first + 1));
       if (shared_events < 48)
         fail($sformatf("event rate: only %0d events with two or more slices owing", shared_events));
       else if (shared_last - shared_first + 1 > shared_events + 2)
@@ -1233,7 +1237,7 @@ module nfa_engine_tb;
     void'(set.add(0, 254, "abc"));
     void'(set.add(1, 3, "b"));
     void'(set.add(1, 900, "xa"));
-    void'(set.add(1, 1200, "j"));
+    void'(set.add(1, 256 * (groups - 3) + 176, "j"));
     void'(set.add(2, 40, "az"));
     void'(set.add(2, 700, "%4z"));
     void'(set.add(2, 767, "a+b"));
@@ -1532,30 +1536,32 @@ module nfa_engine_tb;
     nfa_pattern_set first;
     nfa_pattern_set second;
     nfa_pattern_set third;
+    int upper;
     limit_ns = 250000.0;
 
     step = "reload: first tables";
     note("reload: first tables");
+    upper = 256 * (groups - 1) - 36;
     first = new(positions);
     void'(first.add(0, 0, "ab"));
     void'(first.add(0, 10, "ab"));
     void'(first.add(1, 500, "ab"));
     void'(first.add(2, 900, "mn"));
-    void'(first.add(3, 1500, "mn"));
+    void'(first.add(3, upper, "mn"));
     first.compile();
     second = new(positions);
     void'(second.add(0, 0, "dc"));
     void'(second.add(0, 10, "xy"));
     void'(second.add(1, 500, "yc"));
     void'(second.add(2, 900, "nn"));
-    void'(second.add(3, 1500, "mc"));
+    void'(second.add(3, upper, "mc"));
     second.compile();
     third = new(positions);
     void'(third.add(0, 0, "ab"));
     void'(third.add(0, 10, "ab"));
     void'(third.add(1, 500, "ab"));
     void'(third.add(2, 900, "mm"));
-    void'(third.add(3, 1500, "mn"));
+    void'(third.add(3, upper, "mn"));
     third.compile();
     load(first);
     set_enable(1'b1);
@@ -2346,7 +2352,7 @@ module nfa_engine_tb;
     wait_idle();
 
     // Read every accept bit of slice 0 back through both bytes of a pair
-    // The other slices keep their random start bits, which holds the events near 4,000.
+    // The other slices keep their random start bits, which holds the events near 4,000 at 1,792 positions.
     step = "random: accept bits";
     note("random: every start bit of slice 0 set, every accept bit through two probe bytes");
     for (int p = 0; p < positions; p++)

@@ -6,6 +6,7 @@
 package nfa_model;
 
   // Sizes
+  localparam int MIN_POSITIONS = 1024;
   localparam int MAX_POSITIONS = 1792;
   localparam int MAX_WORDS = MAX_POSITIONS / 32;
   localparam int SLICES = 4;
@@ -34,7 +35,6 @@ package nfa_model;
 
   // Constant register values
   localparam bit [31:0] ID_VALUE = 32'h4E464131;
-  localparam bit [31:0] PARAMS_VALUE = 32'h00040700;
 
   localparam bit [7:0] PERCENT = 8'h25;
 

@@ -135,6 +135,8 @@ package nfa_stimulus;
         symbols.push_back(symbol);
         at++;
       end
+      if (position < 0)
+        error = $sformatf("pattern %s at %0d lies before the start of slice %0d", pattern, position, slice);
       if (at > positions)
         error = $sformatf("pattern %s at %0d crosses the end of slice %0d", pattern, position, slice);
       symbols[symbols.size() - 1].last = 1'b1;
