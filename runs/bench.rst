@@ -161,3 +161,167 @@ cycle), and the line left uncovered is still the ``default`` item of the
 table address decode in ``nfa_core_regs``. The run times were taken with
 other work on the machine. The mutant and gate-level checks were not run.
 The netlists carry no assertions, so the rules are checked on the RTL only.
+
+Slice sizes
+-----------
+
+The build sets ``POSITIONS`` through the define ``NFA_POSITIONS`` (1,792
+where unset), and the sign-off command passes the optional ``defines`` key of
+the design configuration to the RTL and bench builds. To run the bench at
+another size, you copy ``design.json`` with ``"defines":
+["NFA_POSITIONS=1024"]``, copy ``signoff/nfa_engine.toml`` with a ``design``
+line that names the copy, and run the copy with ``--only design,bench``.
+These copies are not kept in the repository. The runs of this section name
+them ``signoff/scratch_N.toml``.
+
+At 1,024 positions on commit ``c09729a``, nine runs passed and three failed
+while loading their first tables:
+
+.. code-block:: none
+
+   signoff run signoff/scratch_1024.toml --only design,bench -j 4 --out build/so_1024_before
+   fail run/test=streams: BENCH FAIL 55.948 ns cycle 81: bench: pattern x at 1100 crosses the end of slice 2
+   fail run/test=decode: BENCH FAIL 55.948 ns cycle 81: bench: pattern j at 1200 crosses the end of slice 1
+   fail run/test=reload: BENCH FAIL 55.948 ns cycle 81: bench: pattern mn at 1500 crosses the end of slice 3
+
+The bench reads ``POSITIONS`` from ``PARAMS`` and places most patterns from
+it, but these three sets had positions chosen for 1,792. The event-rate step
+of the streams run also expected 112 and 160 events, which are 16 a group in
+seven groups. At 1,280 on ``c09729a`` the reload run failed in the same way,
+and the streams run stopped on its watchdog in that step, waiting for events
+that never came.
+
+The three patterns are now placed by group from the size that ``PARAMS``
+reports, with *g* groups a slice. Each formula gives the old position at
+1,792, so every run at 1,792 loads the same tables as before and the
+patterns keep their place counted from the slice end at every size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pattern
+     - Before
+     - Now
+     - At 1,024
+   * - ``streams``
+     - ``x`` in slice 2
+     - 1,100
+     - 256 (*g* - 3) + 76
+     - 332
+   * - ``decode``
+     - ``j`` in slice 1
+     - 1,200
+     - 256 (*g* - 3) + 176
+     - 432
+   * - ``reload``
+     - ``mn``, ``mc`` and ``mn`` in slice 3
+     - 1,500
+     - 256 (*g* - 1) - 36
+     - 732
+
+The event-rate step expects 16 *g* events from slice 0 alone and 16 *g* + 48
+from all four slices. The bench takes sizes of 1,024 to 1,792 from
+``PARAMS``, the range that the design accepts, because the placements need
+at least four groups, and a pattern placed before position 0 now fails the
+load. The model keeps vectors of 1,792 bits. At 1,792 each of the twelve
+runs takes the same beats, bytes, events and cycles as on ``c09729a``, so no
+case was moved.
+
+The runs below were made on commit ``41dff25``, at 1,792 with the files as
+committed:
+
+.. code-block:: none
+
+   signoff run signoff/scratch_1024.toml --only design,bench -j 4 --out build/so_1024
+   signoff run signoff/scratch_1280.toml --only design,bench -j 4 --out build/so_1280
+   signoff run signoff/scratch_1536.toml --only design,bench -j 4 --out build/so_1536
+   signoff run signoff/nfa_engine.toml --only design,bench -j 4 --out build/so_1792
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1,024 on ``c09729a``
+     - 1,024
+     - 1,280
+     - 1,536
+     - 1,792
+   * - runs passed
+     - 9 of 12
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+   * - ``bytes_per_cycle``
+     - 2.000
+     - 2.000
+     - 1.999
+     - 1.999
+     - 2.000
+   * - ``segment_cycles``
+     - 526
+     - 526
+     - 526
+     - 526
+     - 526
+   * - ``match_latency_cycles``
+     - 19
+     - 19
+     - 19
+     - 19
+     - 19
+   * - run time of the twelve runs
+     - 22.1 s
+     - 22.2 s
+     - 24.5 s
+     - 29.8 s
+     - 32.8 s
+
+The rate at 1,280 and 1,536 reads 1.999, under the goal of 2.0, because the
+window took 29,212 bytes in 14,610 cycles at 1,280 (29,368 in 14,686 at
+1,792, which rounds to 2.000). The workload run uses none of the moved
+patterns and gives the same 29,212 bytes in 14,610 cycles at 1,280 on
+``c09729a``. The bench's own rate check passes, with its 16-byte allowance
+for the window's ends.
+
+The mutant checks of both configurations and the coverage check ran at
+1,792 on ``41dff25``:
+
+.. code-block:: none
+
+   signoff run signoff/nfa_engine.toml --only mutants -j 4 --out build/mut_engine
+   signoff run signoff/nfa_slice.toml --only mutants -j 4 --out build/mut_slice
+   signoff run signoff/nfa_engine.toml --only lock,design,bench,coverage -j 4 --out build/cov
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Release 1.0
+     - ``41dff25``
+   * - engine, all modules
+     - 27 of 30
+     - 27 of 30
+   * - engine, control logic
+     - 19 of 20
+     - 19 of 20
+   * - slice, all modules
+     - 27 of 30
+     - 27 of 30
+   * - slice, control logic
+     - 16 of 20
+     - 16 of 20
+
+The engine's survivors are the slice gate's tail counter, the wake hold's
+reload bit, the flow table's write enable and, in control logic, self word
+48 of slice 1. The slice's survivors in its draw over all
+modules are class word 18, bit 36 of an event offset and ``slot_one[0]``, as
+listed in the Verification plan, section Surviving mutants. Coverage passes
+with 1,216 of 1,217 lines and 544 of 545 branches, and the line left is the
+``default`` item of the table address decode in ``nfa_core_regs``. The lock
+check had no lock file to compare.
+
+Not checked: the mutant, coverage and gate-level checks at 1,024, 1,280 and
+1,536 positions, the goals check at any size, and the layout of any size but
+1,792. The run times were taken with other work on the machine.
