@@ -13,6 +13,7 @@ module nfa_four_state_tb;
   localparam int WAIT_LIMIT = 200;
 
   localparam bit [31:0] ADDRESS_ID = 32'h0000;
+  localparam bit [31:0] ADDRESS_PARAMS = 32'h0004;
   localparam bit [31:0] ADDRESS_CONTROL = 32'h0008;
   localparam bit [31:0] ADDRESS_STATUS = 32'h000C;
   localparam bit [31:0] ADDRESS_SEGMENTS = 32'h0010;
@@ -21,7 +22,9 @@ module nfa_four_state_tb;
   localparam bit [31:0] ADDRESS_TABLES = 32'h4000;
   localparam bit [31:0] ID_VALUE = 32'h4E464131;
   localparam int SLICES = 4;
-  localparam int GROUPS = 7;
+
+  // Groups a slice, from PARAMS
+  int groups;
 
   // Clocks, and resets that are unknown until they first fall
   logic clk = 1'b0;
@@ -244,9 +247,9 @@ module nfa_four_state_tb;
   // enabled, or the scan reads unknown words.
   task automatic load_tables();
     for (int s = 0; s < SLICES; s++)
-      for (int g = 0; g < GROUPS; g++)
+      for (int g = 0; g < groups; g++)
         write_word(table_address(s, 'h420), {21'd0, 3'(g), 2'b00, 6'd0});
-    for (int g = 1; g < GROUPS; g++)
+    for (int g = 1; g < groups; g++)
       write_word(table_address(0, 'h420), {21'd0, 3'(g), 2'b00, 6'd1});
     write_word(table_address(0, 'h000 + 4 * ("a" / 4)), 32'h1 << (8 * ("a" % 4)));
     write_word(table_address(0, 'h100), 32'h1);
@@ -322,6 +325,12 @@ module nfa_four_state_tb;
     end while (value[0] !== 1'b1 && tries < 50);
     if (value[0] !== 1'b1)
       fail("BRIDGE stayed 0");
+    phase = "PARAMS read";
+    read_word(ADDRESS_PARAMS, value);
+    groups = int'(value[15:0]) / 256;
+    if (value[23:16] !== 8'(SLICES) || groups < 4 || groups > 7 || value[7:0] !== 8'd0)
+      fail($sformatf("PARAMS reads 0x%08h", value));
+    $display("four-state: PARAMS 0x%08h, %0d groups a slice", value, groups);
     phase = "load";
     $display("four-state: loading one pattern");
     load_tables();
