@@ -461,3 +461,35 @@ from the mean clock arrival. At 666 ps the spine's side is taken from the
 routed top instead: 360 ps to the slice inputs, 350 ps from the outputs and
 430 ps from the event outputs, which cross the spine to the merge unit at its
 east end. The feasibility record in ``runs/`` shows how these were measured.
+
+Derivative of 1,024 positions
+-----------------------------
+
+The derivative sets ``POSITIONS`` to 1,024 (``make POSITIONS=1024``) and
+builds from the same RTL, constraints and scripts into folders of its own
+(``build/nfa_slice_p1024/``, ``build/nfa_engine_p1024/``). Each macro set of
+a slice then has four ``64x256``, so a slice holds 12 and the engine 53 with
+the spine's three ``256x64`` and two ``64x28``. The slice synthesizes to
+41,644 cells and the top's own logic to 9,591.
+
+The outline script counts the stripes from the B reach masks. Four stripes
+are 181 um wide, and at 58% they would ask for about 250 um of height, so a
+slice of few stripes widens its core until it is at most 1.2 times as high as
+wide, and every channel takes an equal share of the spare width. A square
+core was tried first: it put so much of the core into the macro rows that
+the two bands were a third denser in cell area than the base's, and the
+global route overflowed (``runs/p1024-slice.rst``). The core is also a whole
+number of eight-row blocks (2.16 um), the period at which rows and M4 tracks
+repeat, so that the top's M4 tracks lie as far from each slice edge as in the
+base; the base's 888 rows already are. The derivative's slice core is
+193.104 x 231.120 um (856 rows, 58.2%) with channels of 15.02 um, and the
+slice is 194.184 x 232.200 um with its margins.
+
+The top's outline follows from the slice as in the base: 408.510 x
+532.440 um, with the same 12 um channels, 60 um spine, pin sides and macro
+placement. The spine is 400.5 um long against the base's 647.8 um, and it
+still holds the segment buffer and flow table at its west end and the merge
+unit's region at its east end, with about 180 um between them. The die is
+higher than wide (1.30:1), and the floorplan check lists the miss against
+2:1 as ``p1024_nfa_engine_aspect``. The budgets, clocks, power grid and clock
+tree settings are the base's.
