@@ -149,8 +149,8 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 # Placement: global placement, scan stitching, pins, repair and timing repair
 $(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(BUILD)/floorplan.odb $(BUILD)/floorplan.sdc $(LEVEL_CONFIG) $(LEVEL_SCRIPTS) \
-	  flow/common/scan_stitch.tcl flow/common/dont_use.tcl flow/common/report_timing.tcl flow/common/write_def.tcl \
-	  --set "tool=$(ROUTER_VERSION)"
+	  flow/common/scan_stitch.tcl flow/common/keep_port_buffers.tcl flow/common/dont_use.tcl flow/common/report_timing.tcl \
+	  flow/common/write_def.tcl --set "tool=$(ROUTER_VERSION)"
 
 $(BUILD)/place.odb: $(STAMPS)/place
 	@echo "== placement of $(LEVEL)"
