@@ -215,8 +215,8 @@ stands in ``signoff/pending`` with its figure and cause.
      - medium
      - Each revision reads its period file in both modes, in the sign-off
        configurations, the flat timing and the hand-off SDCs.
-     - ``signoff/nfa_slice_eco.toml`` and ``signoff/nfa_engine_eco.toml``
-       signed off again, and the hand-off check of the ECO SDCs
+     - the sign-off command's run of ``signoff/nfa_engine_eco.toml``, whose
+       ``max_delays_ns`` now reads 0.666 (``runs/p1024.rst``)
    * - R11
      - The top's aspect was argued for one branch only. The plan gave the
        north-south spine that a 2:1 outline with unchanged slices needs, but
@@ -238,7 +238,8 @@ stands in ``signoff/pending`` with its figure and cause.
      - low
      - The final GDS of every build, which sign-off reads and the hand-off
        copies, has its header dates set to one fixed time.
-     - two builds of one commit with equal checksums (``runs/release-1.1.rst``)
+     - two builds of the base with equal ``SHA256SUMS`` at both levels
+       (``runs/p1024.rst``)
    * - R13
      - The bench failed at 1,024 positions a slice, which the requirements
        accept. Three runs loaded patterns at fixed positions beyond the end

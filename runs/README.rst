@@ -470,3 +470,53 @@ record says otherwise. Hold is before hold repair.
      - 0
      -
      - ``release-1.0.rst``
+   * - ``p1024-slice-1`` to ``-4``
+     - derivative slice
+     - global route (the fourth also detailed route)
+     - +10.2 to +12.5, global route
+     - 0
+     -
+     - 1, 1 to 3 tracks over the reserve
+     - 0 (fourth)
+     -
+     - ``p1024-slice.rst``
+   * - ``p1024-slice-5``
+     - derivative slice
+     - GDS and abstract
+     - +23.0, extracted
+     - 0
+     - +3.4 (FF)
+     - 1 track over the reserve, free tracks
+     - 0
+     - 9,188
+     - ``p1024-slice.rst``
+   * - ``p1024-top-1``
+     - derivative top
+     - detailed route
+     - +14.7, extracted
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 21 (M4)
+     -
+     - ``p1024-top.rst``
+   * - ``p1024-top-2``
+     - derivative top
+     - GDS, floorplan check missed a chain end
+     - +12.8, extracted
+     - 0
+     -
+     - 1 track over the reserve, free tracks
+     - 0
+     -
+     - ``p1024-top.rst``
+   * - ``p1024-top-3``
+     - derivative top
+     - GDS and abstract
+     - +7.8, extracted
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     -
+     - ``p1024-top.rst``
