@@ -196,11 +196,13 @@ The files of each mode are listed in ``HANDOFF_SDC_func`` and
 views without their suffix), ``HANDOFF_ABSTRACT`` and ``HANDOFF_DIR`` take the
 views from another folder without rebuilding them, and write the hand-off
 there. To hand off the ECO revision from its folder ``ROUND``, list the
-revision's period file ahead of the level's own SDC::
+revision's period file ahead of the level's own SDC in both modes, since the
+shift mode's bounds on the resets and crossings follow the core period too::
 
   make LEVEL=nfa_slice handoff HANDOFF_LAYOUT=ROUND/final \
     HANDOFF_ABSTRACT=ROUND/abstract HANDOFF_DIR=ROUND/handoff \
-    HANDOFF_SDC_func="PERIOD_FILE constraints/nfa_slice.func.sdc"
+    HANDOFF_SDC_func="PERIOD_FILE constraints/nfa_slice.func.sdc" \
+    HANDOFF_SDC_shift="PERIOD_FILE constraints/nfa_slice.shift.sdc"
 
 For the top, ``BLOCK_BUILD_nfa_slice`` names the slice's build folder, whose
 Liberty the script reads.

@@ -11,9 +11,11 @@ and the floorplan and clocking in the plan (``doc/plan.rst``).
 Revisions and views
 -------------------
 
-Two revisions are delivered. They share the RTL of the final freeze, the
-netlist's logic, the outline, the pins, the macros, the power grid and the
-clock tree's topology.
+Two revisions of the engine at 1,792 positions a slice are delivered. They
+share the RTL of the final freeze, the netlist's logic, the outline, the
+pins, the macros, the power grid and the clock tree's topology. A derivative
+of 1,024 positions a slice is built from the same RTL and scripts, and has a
+section of its own below.
 
 .. list-table::
    :header-rows: 1
@@ -30,10 +32,15 @@ clock tree's topology.
      - 1.5 GHz (666 ps)
      - second stepping
      - ``build/nfa_slice_eco/``, ``build/nfa_engine_eco/``
+   * - derivative, 1,024 positions
+     - 1.44 GHz (694 ps)
+     - an engine a third smaller
+     - ``build/nfa_slice_p1024/``, ``build/nfa_engine_p1024/``
 
-``make handoff-all`` builds both revisions where needed and writes the
-hand-off views of both levels in each, one folder a level and revision:
-``build/<level>/handoff/`` and ``build/<level>_eco/handoff/``. Each folder
+``make handoff-all`` builds both revisions and the derivative where needed
+and writes the hand-off views of both levels in each, one folder a level and
+build: ``build/<level>/handoff/``, ``build/<level>_eco/handoff/`` and
+``build/<level>_p1024/handoff/``. Each folder
 holds the GDS (the top's with the slices merged), the LEF abstract, Liberty
 at SS, TT and FF, the routed netlist, SPEF for each corner, an SDC for each
 mode (``func`` and ``shift``) and ``SHA256SUMS``. The views and how they are
@@ -346,6 +353,101 @@ For the chip:
 * setup at SS is +10.5 ps at the top, +13.8 ps in the slice and +3.6 ps
   flat, against +17.6, +22.4 and +13.8 ps in the base at 694 ps.
 
+Derivative of 1,024 positions
+-----------------------------
+
+The derivative holds 1,024 positions a slice (``POSITIONS`` = 1,024), about
+800 patterns an engine, with the same ports, registers, clocks, resets, port
+budgets and bench figures as the base (2.0 bytes a cycle, 526 cycles for a
+new flow's 1,024-byte segment, 19 cycles of match latency). ``PARAMS``
+reads ``0x00040400``. It is built by ``make POSITIONS=1024 LEVEL=nfa_engine
+all`` into ``build/nfa_slice_p1024/`` and ``build/nfa_engine_p1024/``, and
+signed off at 1.44 GHz by ``signoff/nfa_slice_p1024.toml`` and
+``signoff/nfa_engine_p1024.toml``. Its hand-off folders hold the same views
+as the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width x height
+     - Area
+     - SRAMs
+   * - ``nfa_engine``
+     - 408.510 x 532.440 um
+     - 217,506 um2
+     - 53: 48 ``fakeram7_64x256`` in the slices, 3 ``fakeram_256x64``,
+       2 ``fakeram7_64x28``
+   * - ``nfa_slice``
+     - 194.184 x 232.200 um
+     - 45,090 um2
+     - 12 ``fakeram7_64x256``
+
+The routing layers, the slices' orientations and the grid are the base's.
+The die is higher than wide, and the pins keep their sides: ingress,
+``clk`` (y = 266.6 um) and ``rst_n`` (y = 250.3 um) on the west edge of the
+spine, match events on its east edge, and AHB-Lite, ``hclk``, ``hresetn``
+and scan on the north edge over the channel between the north slices. The
+table is written by ``doc/gen/pin_summary.py`` from the derivative's
+abstract LEF (``build/nfa_engine_p1024/abstract/``, run ``p1024-top-3``).
+
+``nfa_engine`` of the derivative, 338 signal pins:
+
+=============================== ====== ===== =====
+Pins                            Side   Layer Count
+=============================== ====== ===== =====
+=============================== ====== ===== =====
+338 signal pins
+
+VDD (power): 148 vertical straps on M7, width 0.544 um, pitch 2.7 um, from 7.074 to 403.974 um, spanning 4.041 to 528.399 um
+VSS (ground): 148 vertical straps on M7, width 0.544 um, pitch 2.7 um, from 5.724 to 402.624 um, spanning 4.041 to 528.507 um
+
+The slice has the base's 211 signal pins, all on M5 in the middle third of
+its south edge. The supplies are the base's nets and layers: 148 vertical
+M7 straps of each net at the top, 0.544 um wide at a 2.7 um pitch from
+x = 5.724 um to 403.974 um and from y = 4.041 um to about 528.4 um, and 43
+horizontal M6 straps of each net in the slice. The static IR drop is
+0.80% in the slice and {E_IR} at the top (limits 1.5% and 1.0%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock of the derivative
+     - SS min / max
+     - TT min / max
+     - FF min / max
+     - Mean arrival SS, TT, FF
+   * - top, ``clk``
+     - 344.9 / 453.9 ps
+     - 264.4 / 346.4 ps
+     - 218.5 / 287.4 ps
+     - 466.2, 350.0, 284.3 ps
+   * - top, ``hclk``
+     - 154.5 / 164.1 ps
+     - 117.6 / 126.1 ps
+     - 97.1 / 105.3 ps
+     - 176.1, 131.9, 107.7 ps
+   * - slice, ``clk``
+     - 225.7 / 315.3 ps
+     - 169.3 / 242.8 ps
+     - 137.1 / 202.7 ps
+     - 300.4, 227.5, 187.3 ps
+
+The figures come from the derivative's abstracts and hand-off SDCs. The
+flat skew of the core domain, SRAMs included, is 94.9 ps at SS.
+
+Against the base, the derivative differs in these ways:
+
+* each slice has four stripes of macros instead of seven, and its core is
+  widened to 1.2 times as high as wide, with 15.02 um channels;
+* the engine's die is 217,506 um2 against 360,523 um2 (39.7% smaller), with
+  53 SRAMs instead of 89;
+* setup at SS is +23.2 ps in the slice, +{E_SETUP} ps at the top and
+  +5.6 ps flat, on ``u_merge.head`` to ``m_axis_tvalid``; hold is +3.9 ps
+  at FF in the slice (+0.5 ps at TT, the thinnest margin of the
+  derivative), +{E_HOLD} ps at the top and +2.9 ps flat, on ``ahb_addr[7]``;
+* no ECO revision at 1.5 GHz exists for it.
+
 Top-level DRC
 -------------
 
@@ -375,6 +477,11 @@ Requirements not met
        421 x 182 um (2.32:1) at the same area, which are not near square.
        The Floorplan section of the Engine plan gives the arithmetic. Listed
        in the pending list as ``nfa_engine_aspect``.
+   * - the derivative's top is about 2:1
+     - 1.30:1 higher than wide (408.510 x 532.440 um)
+     - the derivative keeps the base's grid, spine and channels, and its
+       slices of 194.184 x 232.200 um make the die higher than wide. Listed
+       as ``p1024_nfa_engine_aspect``.
 
 The ECO revision meets every other target at 1.5 GHz; the figures of both
 revisions, with the runs that made them, are in the README's targets table.
