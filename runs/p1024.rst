@@ -51,10 +51,16 @@ Repeatable GDS
 
 The final stage writes every GDS with its library and structure headers
 dated 2000-01-01 00:00:00, so a rebuild of a layout gives the same bytes.
-CI's clean clone of commit ``e3740c7`` and the working build, whose base
-inputs are those of that commit, built the base's hand-off folders of both
-levels, and their ``SHA256SUMS`` files are equal line for line: GDS, LEF,
-Liberty, netlist, SPEF and SDCs.
+CI's clean clones of commits ``e3740c7`` and ``65f5d66`` and the working
+build, whose base inputs are those of both commits, built the base's
+hand-off folders of both levels three times, and their ``SHA256SUMS`` files
+are equal line for line: GDS, LEF, Liberty, netlist, SPEF and SDCs. The base's
+GDS files now have these sums:
+
+.. code-block:: text
+
+   1058ade5d62e17d19668fc1bc18f527c938b6f8982818065e4e247778e740647  nfa_slice.gds
+   01539feff685e860a399e4eeaf9268cb5eb94de8641c9339bd2e3abfed6b6b1a  nfa_engine.gds
 
 The derivative's sign-off
 -------------------------
