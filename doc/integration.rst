@@ -407,7 +407,7 @@ its south edge. The supplies are the base's nets and layers: 148 vertical
 M7 straps of each net at the top, 0.544 um wide at a 2.7 um pitch from
 x = 5.724 um to 403.974 um and from y = 4.041 um to about 528.4 um, and 43
 horizontal M6 straps of each net in the slice. The static IR drop is
-0.80% in the slice and {E_IR} at the top (limits 1.5% and 1.0%).
+0.80% in the slice and 0.63% at the top (limits 1.5% and 1.0%).
 
 .. list-table::
    :header-rows: 1
@@ -442,10 +442,10 @@ Against the base, the derivative differs in these ways:
   widened to 1.2 times as high as wide, with 15.02 um channels;
 * the engine's die is 217,506 um2 against 360,523 um2 (39.7% smaller), with
   53 SRAMs instead of 89;
-* setup at SS is +23.2 ps in the slice, +{E_SETUP} ps at the top and
+* setup at SS is +23.2 ps in the slice, +32.4 ps at the top and
   +5.6 ps flat, on ``u_merge.head`` to ``m_axis_tvalid``; hold is +3.9 ps
   at FF in the slice (+0.5 ps at TT, the thinnest margin of the
-  derivative), +{E_HOLD} ps at the top and +2.9 ps flat, on ``ahb_addr[7]``;
+  derivative), +2.7 ps at the top and +2.9 ps flat, on ``ahb_addr[7]``;
 * no ECO revision at 1.5 GHz exists for it.
 
 Top-level DRC

@@ -78,6 +78,11 @@ The layouts are recorded in ``p1024-slice.rst`` and ``p1024-top.rst``.
      - setup +23.2 ps at SS, hold +0.5 ps (worst corner, TT), IR 0.80%,
        power 74.0 mW, coverage 100% of lines and branches, mutants 27 of 30
        and 17 of 20
+   * - ``signoff run signoff/nfa_engine_p1024.toml --record``, commit ``d26d28e``
+     - SIGNOFF PASS, 29 checks passed
+     - setup +32.4 ps at SS, hold +2.7 ps (worst corner, FF), IR 0.63%,
+       power 324.3 mW, coverage 99.8% of lines and 99.6% of branches,
+       mutants 26 of 30 and 17 of 20
    * - own checks of the slice, ``make POSITIONS=1024 checks-nfa_slice``
      - every check passed
      - SLVT 6.2%, utilization 58.15%, idle power 1.18%
@@ -131,6 +136,10 @@ only, the four slices and the top's own cells).
      - 132,995 um2
      - 76,975 um2
      - -42.1%
+   * - power at TT, workload, SRAMs at the specification's figures
+     - 535.8 mW
+     - 324.3 mW
+     - -39.5%
    * - standard-cell power at TT, workload
      - 150.1 mW
      - 87.6 mW

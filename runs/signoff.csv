@@ -31,6 +31,22 @@ nfa_engine_eco,setup_slack_ns,0.010457
 nfa_engine_eco,synth_cells,9637
 nfa_engine_eco,timed_endpoints,14494
 nfa_engine_eco,wire_length_um,306582
+nfa_engine_p1024,bench_bytes_per_cycle,2
+nfa_engine_p1024,bench_match_latency_cycles,19
+nfa_engine_p1024,bench_segment_cycles,526
+nfa_engine_p1024,cell_area_um2,2145.32
+nfa_engine_p1024,core_area_um2,210008
+nfa_engine_p1024,die_area_um2,217507
+nfa_engine_p1024,excepted_endpoints,384
+nfa_engine_p1024,exceptions,14
+nfa_engine_p1024,hold_slack_ns,0.002651
+nfa_engine_p1024,max_delays_ns,0.694
+nfa_engine_p1024,period_ns,0.694
+nfa_engine_p1024,power_mw,324.315
+nfa_engine_p1024,setup_slack_ns,0.03238
+nfa_engine_p1024,synth_cells,9582
+nfa_engine_p1024,timed_endpoints,14494
+nfa_engine_p1024,wire_length_um,249314
 nfa_slice,bench_bytes_per_cycle,2
 nfa_slice,bench_match_latency_cycles,19
 nfa_slice,bench_segment_cycles,526
@@ -61,3 +77,18 @@ nfa_slice_eco,setup_slack_ns,0.013791
 nfa_slice_eco,synth_cells,64349
 nfa_slice_eco,timed_endpoints,105422
 nfa_slice_eco,wire_length_um,1.26386e+06
+nfa_slice_p1024,bench_bytes_per_cycle,2
+nfa_slice_p1024,bench_match_latency_cycles,19
+nfa_slice_p1024,bench_segment_cycles,526
+nfa_slice_p1024,cell_area_um2,9188.37
+nfa_slice_p1024,core_area_um2,44630.2
+nfa_slice_p1024,die_area_um2,45089.5
+nfa_slice_p1024,excepted_endpoints,0
+nfa_slice_p1024,exceptions,2
+nfa_slice_p1024,hold_slack_ns,0.00053
+nfa_slice_p1024,period_ns,0.694
+nfa_slice_p1024,power_mw,73.9677
+nfa_slice_p1024,setup_slack_ns,0.023165
+nfa_slice_p1024,synth_cells,41632
+nfa_slice_p1024,timed_endpoints,67284
+nfa_slice_p1024,wire_length_um,759042
