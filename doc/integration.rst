@@ -389,7 +389,7 @@ The die is higher than wide, and the pins keep their sides: ingress,
 spine, match events on its east edge, and AHB-Lite, ``hclk``, ``hresetn``
 and scan on the north edge over the channel between the north slices. The
 table is written by ``doc/gen/pin_summary.py`` from the derivative's
-abstract LEF (``build/nfa_engine_p1024/abstract/``, run ``p1024-top-3``).
+abstract LEF (``build/nfa_engine_p1024/abstract/``, run ``p1024-top-5``).
 
 ``nfa_engine`` of the derivative, 338 signal pins:
 

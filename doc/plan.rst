@@ -493,3 +493,15 @@ unit's region at its east end, with about 180 um between them. The die is
 higher than wide (1.30:1), and the floorplan check lists the miss against
 2:1 as ``p1024_nfa_engine_aspect``. The budgets, clocks, power grid and clock
 tree settings are the base's.
+
+.. figure:: images/nfa_slice_p1024_final.png
+   :width: 60%
+
+   The routed slice of the derivative (run ``p1024-slice-5``), spine-facing
+   edge at the bottom, supply straps left out.
+
+.. figure:: images/nfa_engine_p1024_final.png
+   :width: 60%
+
+   The routed top of the derivative (run ``p1024-top-5``), with the slices as
+   their abstracts.

@@ -482,7 +482,7 @@ record says otherwise. Hold is before hold repair.
      - ``p1024-slice.rst``
    * - ``p1024-slice-5``
      - derivative slice
-     - GDS and abstract
+     - GDS, abstract and sign-off
      - +23.0, extracted
      - 0
      - +3.4 (FF)
@@ -512,7 +512,7 @@ record says otherwise. Hold is before hold repair.
      - ``p1024-top.rst``
    * - ``p1024-top-3``
      - derivative top
-     - GDS and abstract
+     - GDS; sign-off failed its port-buffer check
      - +7.8, extracted
      - 0
      - +5.5 (FF)
@@ -520,3 +520,23 @@ record says otherwise. Hold is before hold repair.
      - 0
      -
      - ``p1024-top.rst``
+   * - ``p1024-top-4``
+     - derivative top
+     - GDS; hold missed at FF
+     - +9.4, extracted
+     - 0
+     - -1.3 (FF)
+     - 0
+     - 0
+     -
+     - ``p1024-top.rst``
+   * - ``p1024-top-5``
+     - derivative top
+     - GDS, abstract and sign-off
+     - +22.3, extracted
+     - 0
+     - +2.8 (FF)
+     - 1 track over the reserve, free tracks
+     - 0
+     - 2,145
+     - ``p1024-top.rst``, ``p1024.rst``
