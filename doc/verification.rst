@@ -346,6 +346,12 @@ guards, so they build in any order. A run ends with ``BENCH PASS`` or with
 ``BENCH FAIL`` and the number of errors, and each error line gives the time,
 the ``clk`` cycle, what was expected and what was seen. A run stops after 20
 errors. The twelve runs take about 35 s together on the RTL at full size.
+
+The bench sizes itself from ``PARAMS``, so the same runs check every accepted
+slice size. Add ``-DNFA_POSITIONS=1024`` (or 1,280 or 1,536) to the build to
+run them on a smaller engine; the derivative's design configurations pass the
+define to the sign-off command, and CI runs the bench at 1,024 and at 1,792
+positions.
 A run that fails on the current design is listed in ``signoff/pending`` with
 its reason.
 
