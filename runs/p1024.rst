@@ -44,7 +44,9 @@ figure that the fix moves:
 The longest bound on a crossing or an asynchronous input is now the
 revision's 666 ps in both modes, as the shift mode's SDC intends. Its
 setup, hold, IR drop and power are the release's (+10.5 ps, +8.7 ps,
-0.55%, 545.8 mW). The run is repeated with ``--record`` to renew the row.
+0.55%, 545.8 mW). The run repeated with ``--record`` gave SIGNOFF PASS, and
+``max_delays_ns`` is the only figure of ``nfa_engine_eco`` that changed in
+``runs/signoff.csv``.
 
 Repeatable GDS
 --------------

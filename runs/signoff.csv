@@ -24,7 +24,7 @@ nfa_engine_eco,die_area_um2,360523
 nfa_engine_eco,excepted_endpoints,384
 nfa_engine_eco,exceptions,14
 nfa_engine_eco,hold_slack_ns,0.008683
-nfa_engine_eco,max_delays_ns,1.36
+nfa_engine_eco,max_delays_ns,0.666
 nfa_engine_eco,period_ns,0.666
 nfa_engine_eco,power_mw,545.761
 nfa_engine_eco,setup_slack_ns,0.010457
