@@ -24,8 +24,9 @@ The base's layouts were then rebuilt with every later change to the flow's
 scripts, and their final DEFs are byte for byte those of ``1d8d169``. The
 base's own checks give release 1.0's figures (flat setup +13.776 ps, flat
 hold +5.688 ps, flat skew 96.524 ps, idle power 3.182%), and the ECO rounds
-touch the same 39 and 153 instances. The sign-off command's run of
-``nfa_slice_eco`` passed with its record check, so its figures stay within
+touch the same 39 and 153 instances. The sign-off command's runs of
+``nfa_slice``, ``nfa_engine`` and ``nfa_slice_eco`` on the working build gave
+SIGNOFF PASS with their record checks, so their figures stay within
 ``runs/signoff.csv``.
 
 The ECO revision's shift mode
