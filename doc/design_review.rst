@@ -239,7 +239,9 @@ stands in ``signoff/pending`` with its figure and cause.
      - The final GDS of every build, which sign-off reads and the hand-off
        copies, has its header dates set to one fixed time.
      - two builds of the base with equal ``SHA256SUMS`` at both levels
-       (``runs/p1024.rst``)
+       (``runs/p1024.rst``); the clean release run of release 1.1 gave the
+       working build's ``SHA256SUMS`` for the base and the derivative at
+       both levels (``runs/release-1.1.rst``)
    * - R13
      - The bench failed at 1,024 positions a slice, which the requirements
        accept. Three runs loaded patterns at fixed positions beyond the end

@@ -363,8 +363,10 @@ new flow's 1,024-byte segment, 19 cycles of match latency). ``PARAMS``
 reads ``0x00040400``. It is built by ``make POSITIONS=1024 LEVEL=nfa_engine
 all`` into ``build/nfa_slice_p1024/`` and ``build/nfa_engine_p1024/``, and
 signed off at 1.44 GHz by ``signoff/nfa_slice_p1024.toml`` and
-``signoff/nfa_engine_p1024.toml``. Its hand-off folders hold the same views
-as the base's.
+``signoff/nfa_engine_p1024.toml``, both with SIGNOFF PASS under the release
+bars in the clean run of release 1.1 (``runs/release-1.1.rst``). Its
+hand-off folders hold the same views as the base's, and those of that run
+equal the working build's file for file.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +377,7 @@ as the base's.
      - SRAMs
    * - ``nfa_engine``
      - 408.510 x 532.440 um
-     - 217,506 um2
+     - 217,507 um2
      - 53: 48 ``fakeram7_64x256`` in the slices, 3 ``fakeram_256x64``,
        2 ``fakeram7_64x28``
    * - ``nfa_slice``
@@ -440,7 +442,7 @@ Against the base, the derivative differs in these ways:
 
 * each slice has four stripes of macros instead of seven, and its core is
   widened to 1.2 times as high as wide, with 15.02 um channels;
-* the engine's die is 217,506 um2 against 360,523 um2 (39.7% smaller), with
+* the engine's die is 217,507 um2 against 360,523 um2 (39.7% smaller), with
   53 SRAMs instead of 89;
 * setup at SS is +23.2 ps in the slice, +32.4 ps at the top and
   +5.6 ps flat, on ``u_merge.head`` to ``m_axis_tvalid``; hold is +3.9 ps
@@ -455,8 +457,10 @@ The sign-off command's DRC deck reads the top on a draw of windows, not the
 whole die, and takes the slices as checked by their own run, in which the
 slice's DRC also reads a draw. The base read 726 of the top's 3,630 windows
 and 160 of the slice's 800, and found no violation; the ECO revision's
-runs read the same windows and found none either (``runs/release-1.0.rst``). The router reports no violation on the whole of either level in
-either revision. A full-die DRC run at the chip is still needed.
+runs read the same windows and found none either (``runs/release-1.0.rst``,
+and again in ``runs/release-1.1.rst``). The derivative read 443 of its top's
+2,214 windows and 96 of its slice's 480, and found none. The router reports
+no violation on the whole of either level in any of the three builds. A full-die DRC run at the chip is still needed.
 
 Requirements not met
 --------------------

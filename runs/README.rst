@@ -540,3 +540,15 @@ record says otherwise. Hold is before hold repair.
      - 0
      - 2,145
      - ``p1024-top.rst``, ``p1024.rst``
+   * - ``release-1.1``
+     - all
+     - release sign-off of the base, the ECO revision and the derivative,
+       clean checkout
+     - base +22.4 (slice), +17.6 (top); ECO +13.8, +10.5; derivative
+       +23.2, +32.4
+     - 0
+     - +5.9, +8.7; +5.9, +8.7; +0.5 (TT), +2.7 (FF)
+     - 0
+     - 0
+     -
+     - ``release-1.1.rst``

@@ -56,7 +56,7 @@ passes it (``runs/p1024.rst``).
      - ``p1024-top-5``
    * - die
      - 408.510 x 532.440 um
-     - 408.510 x 532.440 um (217,506 um2, 1.30:1 higher than wide)
+     - 408.510 x 532.440 um (217,507 um2, 1.30:1 higher than wide)
    * - cells at synthesis, placed
      - 9,591; 13,436
      - 9,591; 13,363 after the route (taps and fill left out)

@@ -5,7 +5,9 @@ These runs made the engine of 1,024 positions a slice a build of its own
 and checked that the two revisions of release 1.0 did not move. They ran in
 the working build on eight layout threads, on the commits named below, and
 the sign-off command's runs are whole runs without the release bars. The
-clean-checkout ``make signoff`` of all six configurations has not run yet.
+clean-checkout ``make signoff`` of all six configurations, with the release
+bars, ran afterwards on commit ``a69d745``, gave SIGNOFF PASS on every one
+and the same figures, and is recorded in ``release-1.1.rst``.
 
 The size of a build
 -------------------
@@ -121,7 +123,7 @@ only, the four slices and the top's own cells).
      - Change
    * - engine die area
      - 360,523 um2 (655.830 x 549.720 um)
-     - 217,506 um2 (408.510 x 532.440 um)
+     - 217,507 um2 (408.510 x 532.440 um)
      - -39.7%
    * - standard cells at synthesis, engine
      - 267,033 (4 x 64,349 + 9,637)
@@ -184,5 +186,5 @@ Not run
 -------
 
 The clean-checkout ``make signoff`` of the six configurations, with the
-release bars, has not run, and release 1.1 is not declared. Mutants and
+release bars, ran later and is recorded in ``release-1.1.rst``. Mutants and
 coverage at 1,024 positions ran only through the slice's configuration.
