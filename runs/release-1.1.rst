@@ -210,7 +210,27 @@ tops), each run with its own ``--out``.
 Renewal
 ~~~~~~~
 
-No ``--record`` run had finished when this record was first written.
+The runs with ``--record`` on the release's build, from the clone of
+``a69d745``:
+
+* ``nfa_slice``, 21:56 to 22:32 on seven cores: SIGNOFF PASS, its 15
+  figures written.
+* ``nfa_slice_eco``, 22:32 to 23:08 on seven cores: SIGNOFF PASS, its 15
+  figures written.
+* ``nfa_engine``, 21:56 to 22:57 on seven cores beside the slice's run:
+  its 16 figures written, but SIGNOFF FAIL on its levels check. The
+  command took the slice's record run, then still under way in the folder
+  beside its own, as the newest run on the slice's GDS, and that run's
+  report said FAIL until it ended. The top's run was made again alone from
+  23:08, after the slice's had ended; the line below gives its verdict.
+* ``nfa_engine_eco`` was stopped before its end, since it had started
+  beside the ECO slice's run in the same way. ``nfa_slice_p1024`` and
+  ``nfa_engine_p1024`` did not run again; their rows, and that of
+  ``nfa_engine_eco``, are from the ``--record`` runs on the working build
+  that ``p1024.rst`` records.
+
+Every figure that these runs wrote equals the one that the file held, to
+its six digits, so ``runs/signoff.csv`` did not change by a byte.
 
 Unchecked
 ---------
