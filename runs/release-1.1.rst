@@ -222,7 +222,8 @@ The runs with ``--record`` on the release's build, from the clone of
   command took the slice's record run, then still under way in the folder
   beside its own, as the newest run on the slice's GDS, and that run's
   report said FAIL until it ended. The top's run was made again alone from
-  23:08, after the slice's had ended; the line below gives its verdict.
+  23:08 to 23:44, after the slice's had ended: SIGNOFF PASS, 29 checks
+  passed, its 16 figures written.
 * ``nfa_engine_eco`` was stopped before its end, since it had started
   beside the ECO slice's run in the same way. ``nfa_slice_p1024`` and
   ``nfa_engine_p1024`` did not run again; their rows, and that of
