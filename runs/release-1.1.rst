@@ -193,7 +193,11 @@ build has no ECO hand-off folders to compare. The GDS files' sums::
   9a27a95d802f593f53466dd9cbc3997c006253ed462ab4cbb27dde3f681b9fe0  nfa_slice.gds         (derivative)
   a77ae639d8af479d410e1966dbc1da496999a9328dc2d4642a4d5b3a704f772a  nfa_engine.gds        (derivative)
 
-The run left 45 GB under ``build/``.
+After the record runs, ``make handoff-all`` ran end to end on the same
+clone in 2 minutes 28 seconds: it rebuilt nothing, built and checked the six
+hand-off folders, saw the hand-off check fail on a bad copy of each of the
+base's and the derivative's four, and left every ``SHA256SUMS`` as the
+release run wrote it. The run left 45 GB under ``build/``.
 
 The record
 ----------
