@@ -195,9 +195,8 @@ build has no ECO hand-off folders to compare. The GDS files' sums::
 
 After the record runs, ``make handoff-all`` ran end to end on the same
 clone in 2 minutes 28 seconds: it rebuilt nothing, built and checked the six
-hand-off folders, saw the hand-off check fail on a bad copy of each of the
-base's and the derivative's four, and left every ``SHA256SUMS`` as the
-release run wrote it. The run left 45 GB under ``build/``.
+hand-off folders, saw the hand-off check fail on a bad copy six times, as
+it must, and left every ``SHA256SUMS`` as the release run wrote it. The run left 45 GB under ``build/``.
 
 The record
 ----------
