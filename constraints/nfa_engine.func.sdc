@@ -85,9 +85,12 @@ set_output_delay {*}$fabric -max 20 $fabric_scan_outputs
 set_output_delay {*}$fabric -min 0 $fabric_scan_outputs
 
 # Resets
-# rst_n and hresetn are asynchronous and each reaches only reset synchronizers of its own domain, which clear at once and release on their own clock, so they are bounded by one core period and have no hold check.
-set_max_delay $::core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# hresetn is released synchronously after a rising edge of hclk, as AHB-Lite requires, and the slave takes it as a synchronous reset, so it gets the bus's input budget.
+set_input_delay {*}$fabric -max 600 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# rst_n is asynchronous and reaches only reset synchronizers of the core domain, which clear at once and release on clk, so it is bounded by one core period and has no hold check.
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # Clock crossings
 # clk and hclk are asynchronous, and every path between them ends in a synchronizer or in data that a synchronized request or acknowledge qualifies, so each direction is bounded by one core period with no hold check.

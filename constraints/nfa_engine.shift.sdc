@@ -30,7 +30,7 @@ set core_inputs [get_ports [concat {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast
   [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
 set core_outputs [get_ports [concat {s_axis_tready m_axis_tdata[*] m_axis_tvalid} \
   [lmap chain $core_chains {format {scan_out[%d]} $chain}]]]
-set fabric_inputs [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_burst[*] ahb_prot[*] ahb_wdata[*] ahb_ready scan_in[35]}]
+set fabric_inputs [get_ports {hresetn ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_burst[*] ahb_prot[*] ahb_wdata[*] ahb_ready scan_in[35]}]
 set fabric_outputs [get_ports {ahb_readyout ahb_rdata[*] ahb_resp scan_out[35]}]
 
 # Drivers
@@ -60,9 +60,10 @@ set_output_delay {*}$fabric -max 2000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # Resets
-# rst_n and hresetn are asynchronous and each reaches only reset synchronizers of its own domain, which clear at once and release on their own clock, so they are bounded by one core period and have no hold check.
-set_max_delay $::core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# hresetn is released synchronously to hclk, as AHB-Lite requires, so it is a fabric input above.
+# rst_n is asynchronous and reaches only reset synchronizers of the core domain, which clear at once and release on clk, so it is bounded by one core period and has no hold check.
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # Clock crossings
 # No chain mixes clocks, and the functional crossings stay asynchronous while shifting, so each direction keeps the functional bound of one core period with no hold check.

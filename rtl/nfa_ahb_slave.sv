@@ -2,6 +2,7 @@
 
 module nfa_ahb_slave (
   input  logic        hclk,
+  // hresetn inverted: AHB-Lite releases it synchronously after a rising edge of hclk
   input  logic        reset,
   input  logic        scan_en,
 
@@ -72,8 +73,9 @@ module nfa_ahb_slave (
     .data_sync  (core_running)
   );
 
-  // Take a transfer while no data phase of ours is pending
-  assign take = ahb_sel & ahb_trans[1] & ahb_ready & ahb_readyout;
+  // Take a transfer while no data phase of ours is pending and the slave is out of reset
+  // The request's address and direction then stay as they are through a reset, while the core may still see the request.
+  assign take = ~reset & ahb_sel & ahb_trans[1] & ahb_ready & ahb_readyout;
   assign local_address = (ahb_addr == ID_ADDRESS) | (ahb_addr == BRIDGE_ADDRESS);
 
   // Capture the address phase

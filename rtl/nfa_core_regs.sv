@@ -12,7 +12,6 @@ module nfa_core_regs
   input  logic [15:2]              request_address,
   input  logic                     request_write,
   input  logic [31:0]              request_wdata,
-  input  logic                     fabric_reset_n_async,
   output logic                     acknowledge,
   output logic                     response_ok,
   output logic [31:0]              response_rdata,
@@ -47,7 +46,6 @@ module nfa_core_regs
 
   state_t      state;
   logic        request_seen;
-  logic        fabric_running;
 
   logic        capture;
   logic        capture_clock;
@@ -79,21 +77,15 @@ module nfa_core_regs
   logic        cfg_load;
   logic        cfg_clock;
 
-  // Synchronize the request and the fabric reset
+  // Synchronize the request
   nfa_sync u_request_sync (
     .clk        (clk),
     .data_async (request_async),
     .data_sync  (request_seen)
   );
 
-  nfa_sync u_fabric_reset_sync (
-    .clk        (clk),
-    .data_async (fabric_reset_n_async),
-    .data_sync  (fabric_running)
-  );
-
   // Capture the request while it is held stable
-  assign capture = (state == READY) & fabric_running & request_seen;
+  assign capture = (state == READY) & request_seen;
 
   nfa_clock_gate u_gate_capture (
     .clk         (clk),
@@ -221,6 +213,9 @@ module nfa_core_regs
   end
 
   // Step through one access
+  // A request is served only once it has been seen low since the last reset or acknowledge, so one that the
+  // fabric side raised before a core reset, and ends with ERROR, is never performed. A fabric reset drops the
+  // request, which ends any access in progress here.
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= ARMING;
@@ -229,14 +224,12 @@ module nfa_core_regs
     end else begin
       case (state)
         ARMING: begin
-          if (fabric_running & ~request_seen) begin
+          if (~request_seen) begin
             state <= READY;
           end
         end
         READY: begin
-          if (~fabric_running) begin
-            state <= ARMING;
-          end else if (request_seen) begin
+          if (request_seen) begin
             state <= EXECUTE;
           end
         end
@@ -260,19 +253,20 @@ module nfa_core_regs
           state <= ACKNOWLEDGED;
         end
         default: begin
-          if (~request_seen | ~fabric_running) begin
+          if (~request_seen) begin
             acknowledge <= 1'b0;
-            state <= fabric_running ? READY : ARMING;
+            state <= READY;
           end
         end
       endcase
     end
   end
 
-  // Hold the verdict and read data while the acknowledge is high
+  // Hold the verdict and read data from the load before the acknowledge until the next access
+  // The fabric side reads them only while it sees the acknowledge, and every acknowledge follows a load, so they
+  // have no reset: a core reset must not change them while the fabric side may still see the acknowledge.
   assign response_load = ((state == EXECUTE) & ~table_write_legal)
-                       | ((state == CONFIGURE) & transfer_allowed)
-                       | reset;
+                       | ((state == CONFIGURE) & transfer_allowed);
   assign response_ok_next = (state == CONFIGURE) | (write ? write_ok : read_ok);
   assign response_rdata_next = read_value;
 
@@ -284,13 +278,34 @@ module nfa_core_regs
   );
 
   always_ff @(posedge response_clock) begin
-    if (reset) begin
-      response_ok <= 1'b0;
-    end else begin
-      response_ok <= response_ok_next;
-    end
+    response_ok <= response_ok_next;
     response_rdata <= response_rdata_next;
   end
+
+  // Check that the response stands still while the acknowledge is high
+  // A load at an edge at which the acknowledge was high could change the response under the fabric side's sampling.
+  // Checks start after the first reset, since registers power up at random.
+`ifndef SYNTHESIS
+  bit          response_reset_seen = 1'b0;
+  logic        acknowledge_before;
+  logic        response_ok_before;
+  logic [31:0] response_rdata_before;
+
+  always @(posedge clk) begin
+    response_reset_seen <= response_reset_seen | reset;
+    acknowledge_before <= acknowledge;
+    response_ok_before <= response_ok;
+    response_rdata_before <= response_rdata;
+  end
+
+  always @(negedge clk) begin
+    if (response_reset_seen && acknowledge_before === 1'b1) begin
+      assert (response_ok === response_ok_before && response_rdata === response_rdata_before)
+        else $error("core registers: response changed at an edge with the acknowledge high (ok %b to %b, data 0x%08h to 0x%08h)",
+                    response_ok_before, response_ok, response_rdata_before, response_rdata);
+    end
+  end
+`endif
 
   // Send an accepted table write to its slice and clear every slice's vectors
   assign cfg_wake = (state == CONFIGURE);

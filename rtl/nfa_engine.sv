@@ -55,7 +55,6 @@ module nfa_engine
   logic                                core_reset;
   logic                                ingress_reset_n;
   logic                                match_reset_n;
-  logic                                fabric_reset_n;
   logic                                fabric_reset;
 
   // Ingress and segment list
@@ -189,14 +188,13 @@ module nfa_engine
     .reset_n       (match_reset_n)
   );
 
-  nfa_reset_sync u_fabric_reset (
-    .clk           (hclk),
-    .reset_n_async (hresetn),
-    .reset_n       (fabric_reset_n)
-  );
-
   assign core_reset = ~core_reset_n;
-  assign fabric_reset = ~fabric_reset_n;
+
+  // Take the fabric reset as AHB-Lite gives it
+  // hresetn is released synchronously after a rising edge of hclk, so the slave is out of reset in the first cycle
+  // in which a master may start a transfer. The core does not see the fabric reset: the request and acknowledge
+  // levels alone order the accesses across it.
+  assign fabric_reset = ~hresetn;
 
   // Close both streams at once when the core reset asserts
   assign s_axis_tready = ingress_ready & ingress_reset_n;
@@ -518,7 +516,6 @@ module nfa_engine
     .request_address      (request_address),
     .request_write        (request_write),
     .request_wdata        (request_wdata),
-    .fabric_reset_n_async (fabric_reset_n),
     .acknowledge          (acknowledge),
     .response_ok          (response_ok),
     .response_rdata       (response_rdata),

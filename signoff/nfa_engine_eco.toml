@@ -18,14 +18,23 @@ name = "shift"
 sdc = ["constraints/eco/period.sdc", "constraints/nfa_engine.shift.sdc"]
 
 # Ports without a budget in the functional mode
-# Clocks, resets and scan ports only need their driver and load here. Scan inputs carry no functional data, so their token budget of 50 ps only keeps every endpoint constrained, and scan outputs get a token output delay of 20 ps.
+# Clocks, the core reset and scan ports only need their driver and load here. Scan inputs carry no functional data, so their token budget of 50 ps only keeps every endpoint constrained, and scan outputs get a token output delay of 20 ps.
 [[timing.port]]
-name = ["clk", "hclk", "rst_n", "hresetn", "scan_*"]
+name = ["clk", "hclk", "rst_n", "scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.05]
 output_ns = [0.0, 0.02]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# The fabric reset is released synchronously to hclk, as AHB-Lite requires, and has the bus's budget.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 # Macros
 
@@ -76,13 +85,8 @@ reason = "the core reset port, which clears the core and port reset synchronizer
 
 [[crossing]]
 scheme = "reset"
-from = ["hresetn"]
-reason = "the fabric reset port, which clears the fabric reset synchronizer at once and is released on hclk"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset.second_stage", "u_fabric_reset.second_stage"]
-reason = "each domain learns of the other's reset through a two-stage synchronizer of its own"
+from = ["u_core_reset.second_stage"]
+reason = "the slave learns of the core's reset through a two-stage synchronizer of its own"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -92,12 +96,12 @@ reason = "the request and acknowledge levels of the AHB-Lite crossing, each held
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata"]
-reason = "held while the request is high, and captured through a clock gate that the synchronized request opens"
+reason = "loaded only while the request is low and the slave is out of reset, so they stand still from the request's rise until the core has answered, across a fabric reset too; captured through a clock gate that the synchronized request opens"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.response_ok", "u_core_regs.response_rdata"]
-reason = "held while the acknowledge is high, and taken by the slave only once it sees the synchronized acknowledge"
+reason = "loaded only in the access's last core cycle before the acknowledge rises, and never by a reset, so they stand still from that rise until the request is seen low again; the slave takes them only once it sees the synchronized acknowledge and drops the request at that edge, so no load, a core reset's included, meets its sampling"
 
 # Scan
 [[inserted]]
