@@ -141,9 +141,9 @@ module nfa_four_state_tb;
     if (hresetn !== 1'b1) begin
       fabric_edges_after = 0;
       fabric_edges_low++;
-    end else if (fabric_reset_seen && fabric_edges_after < 2) begin
+    end else if (fabric_reset_seen && fabric_edges_after < 1) begin
       fabric_edges_after++;
-      if (fabric_edges_after == 2) begin
+      if (fabric_edges_after == 1) begin
         fabric_checking = 1'b1;
         $display("four-state: slave out of reset at %.3f ns", $realtime);
       end
