@@ -9,10 +9,15 @@ source [file join [file dirname [info script]] load.tcl]
 # margin and a buffer's worth of delay.
 set hold_keep [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_BUFFER_PS)}]
 set trimmed 0
+# An end is a register pin or an output port.
 foreach end [lmap path [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_SETUP_MARGIN) \
   -group_path_count 100000 -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}] {
   while {1} {
-    set path [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $end] -group_path_count 1] 0]
+    set target [get_ports -quiet $end]
+    if {$target eq ""} {
+      set target [get_pins $end]
+    }
+    set path [lindex [find_timing_paths -path_delay max -corner slow -to $target -group_path_count 1] 0]
     if {$path eq "" || [get_property $path slack] >= $::env(ECO_SETUP_MARGIN)} {
       break
     }
