@@ -95,9 +95,11 @@ stands in ``signoff/pending`` with its figure and cause.
        data.
      - high
      - Core-side accesses are non-posted behind a request and acknowledge held
-       as levels. The core acts only on a rising request seen after its reset
-       ends, a request that meets a core reset ends in ERROR, and reset
-       synchronizers assert at once.
+       as levels. The core acts only on a request seen low since its reset or
+       its last acknowledge, and holds its response through a core reset; a
+       request that meets a core reset ends in ERROR. The slave takes no
+       transfer while in reset, and the core reset's synchronizers assert at
+       once.
      - bench runs ``core_reset``, ``fabric_reset``, ``reset_minimum``, ``reset_sweep``
    * - 10
      - ``ab`` at positions 10 and 11 is replaced by ``xy``. Flow 5, saved with

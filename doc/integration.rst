@@ -255,15 +255,19 @@ Resets
 ------
 
 ``rst_n`` (core) enters on the west edge and ``hresetn`` (fabric) on the
-north edge. Both are active low and asynchronous to the clocks: each
-reaches only reset synchronizers of its own domain, which clear at once and
-release on their own clock, so the chip may drive them from any clock or
-none. Each must stay low for at least 16 rising edges of ``clk`` and 16 of
-``hclk``, with both clocks running. The core is out of reset at the second
-rising edge of ``clk`` after ``rst_n`` rises, and the slave at the second
-rising edge of ``hclk`` after ``hresetn`` rises (interface specification,
-section Resets). The SDC bounds each reset pin to its synchronizers by one
-core period, with no hold check.
+north edge. Both are active low and may fall at any time. ``rst_n`` may also
+rise at any time: it reaches only reset synchronizers of the core domain,
+which clear at once and release on ``clk``, and the SDC bounds it to them by
+one core period, with no hold check. ``hresetn`` must rise just after a
+rising edge of ``hclk``, as AHB-Lite requires of the fabric's reset: the
+slave takes it as a synchronous reset, and the SDC times it as an AHB-Lite
+input, with the bus's 600 ps budget. Each must stay low for at least 16
+rising edges of ``clk`` and 16 of ``hclk``, with both clocks running. The
+core is out of reset at the second rising edge of ``clk`` after ``rst_n``
+rises. The slave drives ``ahb_readyout`` high and ``ahb_resp`` low from the
+first rising edge of ``hclk`` after ``hresetn`` falls, is out of reset at the
+first rising edge after ``hresetn`` rises, and takes a transfer there
+(interface specification, section Resets).
 
 Port budgets
 ------------

@@ -37,8 +37,9 @@ Ports
    * - ``hresetn``
      - in
      - 1
-     - async
-     - fabric reset, active low
+     - ``hclk``
+     - fabric reset, active low, asserted at any time and released just
+       after a rising edge of ``hclk``
    * - ``s_axis_tdata``
      - in
      - 64
@@ -48,7 +49,7 @@ Ports
      - in
      - 8
      - ``clk``
-     - kept bytes, read on the ``tlast`` beat only
+     - kept bytes: all ones on every beat but the ``tlast`` beat
    * - ``s_axis_tlast``
      - in
      - 1
@@ -120,8 +121,9 @@ A segment is the sequence of beats up to and including the beat with
 ``s_axis_tuser`` on its first beat and ignored on the others. Every byte of
 a beat without ``tlast`` is kept. On the ``tlast`` beat the number of kept
 bytes is the number of ones in ``s_axis_tkeep``, and the kept bytes are the
-low ones (a ``tkeep`` that is not of the form 2\ :sup:`n`-1 still keeps the low
-bytes, as many as it has ones). A ``tlast`` beat with ``tkeep`` zero carries no
+low ones. ``s_axis_tkeep`` must be all ones on every beat but the ``tlast``
+beat, and of the form 2\ :sup:`n`-1 there (the low *n* bytes are kept); other
+values are not supported. A ``tlast`` beat with ``tkeep`` zero carries no
 byte, so a one-beat segment of that kind is an empty segment. Empty segments
 are legal and carry a start flag like any other.
 
@@ -227,7 +229,8 @@ Match events
      - flow ID
 
 The events of one slice leave in scan order: those of earlier bytes first
-and, for one byte, in ascending position. Events of different slices may
+and, for one byte, in ascending position. Segments are scanned in the order
+in which they were accepted. Events of different slices may
 interleave in any order. No event is ever dropped. When ``m_axis_tready``
 stays low, the merge queue fills and the engine then stops taking ingress
 beats. ``m_axis_tvalid`` and ``m_axis_tdata`` follow the AXI4-Stream rules
@@ -244,8 +247,8 @@ Rates and latency
      - Condition
    * - scan rate
      - 2 decoded bytes a cycle
-     - unescaped text, with flow switches, while the buffer holds bytes and
-       events are taken
+     - unescaped text in segments of an even number of bytes, at least 10,
+       with flow switches, while the buffer holds bytes and events are taken
    * - segment time
      - at most 540 cycles
      - a new flow's 1,024-byte unescaped segment into an idle engine, from
@@ -253,8 +256,8 @@ Rates and latency
        last byte
    * - match latency
      - at most 20 cycles
-     - idle engine, from the acceptance of a beat to the acceptance of the
-       event for any of its bytes, ``m_axis_tready`` high
+     - idle engine, a beat whose bytes give one event, from the acceptance
+       of the beat to the acceptance of that event, ``m_axis_tready`` high
    * - event rate
      - 1 event a cycle while the merge queue is empty, 0.5 while it is not
      -
@@ -263,6 +266,10 @@ In ``bytes_per_cycle`` the bench counts the payload bytes of unescaped
 segments that the engine accepts, over the cycles between two accepted beats,
 while the segment buffer is full and every event is taken at once. The
 engine then takes one 8-byte beat every four cycles.
+
+A pair holds bytes of one flow, so a segment of an odd length loses half a
+pair. With the buffer full, a segment takes at least 3 cycles, and at least
+5 when its flow differs from the one before.
 
 Registers and tables
 --------------------
@@ -297,7 +304,9 @@ register is 32 bits wide. Fields not listed read as 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0x2
-     - bit 0 ``ENABLE`` as applied, bit 1 ``IDLE``
+     - bit 0 ``ENABLE`` as ingress applies it: it follows
+       ``CONTROL.ENABLE`` except while a segment is being received; bit 1
+       ``IDLE``
    * - 0x0010
      - ``SEGMENTS``
      - RO
@@ -322,7 +331,8 @@ count, because it waits for the flow's next segment. A segment that has begun ke
 beat arrives and is scanned.
 
 The pattern tables of slice *s* lie at 0x4000 + 0x1000 *s*. They are written
-one 32-bit word at a time, and none can be read.
+one 32-bit word at a time, and none can be read. Bits not listed in a table
+word are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -434,8 +444,11 @@ Resets
 ------
 
 Both resets are active low and may be asserted at any time, without regard
-to the clocks. Each must stay low for at least 16 rising edges of ``clk``
-and 16 of ``hclk``, and both clocks must run while either is low.
+to the clocks. ``rst_n`` may also rise at any time, while ``hresetn`` rises
+just after a rising edge of ``hclk``, as AHB-Lite requires. Each must stay
+low for at least 16 rising edges of ``clk`` and 16 of ``hclk``, and both
+clocks must run while either is low. Otherwise ``hclk`` may stop while no
+access is in progress.
 
 .. list-table::
    :header-rows: 1
@@ -455,9 +468,10 @@ and 16 of ``hclk``, and both clocks must run while either is low.
        ``rst_n`` rises; ``s_axis_tready`` may rise from then on
    * - ``hresetn``
      - the slave's registers and any access in progress
-     - ``ahb_readyout`` high and ``ahb_resp`` low, transfers are ignored
-     - the slave is out of reset at the second rising edge of ``hclk``
-       after ``hresetn`` rises, and takes transfers from the next edge on
+     - ``ahb_readyout`` high and ``ahb_resp`` low from the first rising edge
+       of ``hclk`` after ``hresetn`` falls; transfers are ignored
+     - the slave is out of reset at the first rising edge of ``hclk`` after
+       ``hresetn`` rises, and takes a transfer there
    * - both
      - both of the above
      - both of the above
@@ -466,14 +480,15 @@ and 16 of ``hclk``, and both clocks must run while either is low.
 An access to a core-side address that meets ``rst_n`` ends with ERROR. A write
 that the core had performed before the reset stays performed, in the sense
 that a reach word that it committed remains in the reach table, while
-registers are cleared by the reset. The fabric side learns that the core is
+registers are cleared by the reset. A ``REACH_COMMIT`` that meets ``rst_n``
+leaves the word as it was or as committed. The fabric side learns that the core is
 in reset and that it is out again through a synchronizer, so ``BRIDGE`` bit 0
 falls within three ``hclk`` edges after ``rst_n`` falls and rises within three
 ``hclk`` edges after the core's reset ends.
 
 ``hresetn`` alone does not disturb the core. A core-side write whose data
-phase meets ``hresetn`` may or may not take effect, and no other access is
-affected. The first core-side access after ``hresetn`` may wait longer than
+phase meets ``hresetn`` may or may not take effect, and if it does, it has
+by the time ``hresetn`` rises. No other access is affected. The first core-side access after ``hresetn`` may wait longer than
 usual while the crossing settles. Neither reset alone can create, lose or
 repeat an access that completes with OKAY.
 

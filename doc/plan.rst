@@ -64,13 +64,16 @@ The two clocks are asynchronous. Setup uncertainty is 20 ps and hold
 uncertainty 8 ps in both modes (``func`` and ``shift``), with 5% derates on
 cells and nets and 10% on the SRAMs, whose views are typical only.
 
-``rst_n`` and ``hresetn`` each pass through a synchronizer in their own domain
-that asserts at once and releases on its own clock. All other registers use
-synchronous resets, because ASAP7 scan flops have no reset pin. Two
-more copies of the core reset's synchronizer, one beside each stream port,
-force ``s_axis_tready`` and ``m_axis_tvalid`` low in the same cycle, so that
-neither port's path crosses the die. Each domain learns of the other's reset through a bit
-synchronizer. The slices get their reset from a spine register.
+``rst_n`` passes through a synchronizer that asserts at once and releases on
+``clk``. AHB-Lite releases ``hresetn`` just after a rising edge of ``hclk``, so
+the slave takes it directly as a synchronous reset and serves a transfer at
+the first edge after it. All other registers use synchronous resets, because
+ASAP7 scan flops have no reset pin. Two more copies of the core reset's
+synchronizer, one beside each stream port, force ``s_axis_tready`` and
+``m_axis_tvalid`` low in the same cycle, so that neither port's path crosses
+the die. The slave learns of the core's reset through a bit synchronizer;
+the core does not see the fabric reset, which drops the request. The slices
+get their reset from a spine register.
 
 Full scan is inserted after the floorplan. Each slice has 8 chains, and the
 top has 3 chains on ``clk`` and 1 on ``hclk``, so the engine has 36. No chain
@@ -105,7 +108,8 @@ escaped), and two marks: ``first`` on the first pair of every segment, and
 byte still sends one pair of count 0 with its marks, so every segment switches
 the slices to its flow. Each slice returns credits as pairs commit.
 
-A flow switch costs no pair cycle. The next segment's flow ID is known when
+A flow switch costs no pair cycle in segments of five pairs or more. The
+next segment's flow ID is known when
 its first beat is buffered, so the spine announces it to the normalizer and
 the slices while the current segment is still scanning. The normalizer reads
 the next flow's record, and each slice reads the next flow's vector into a
@@ -166,10 +170,12 @@ The AHB-Lite slave runs on ``hclk``, and every output comes straight from a
 register. ``ID`` and ``BRIDGE`` are answered on the fabric side. Every other
 access is non-posted: the slave holds address and data, raises a request
 level that crosses through a synchronizer, and waits for the core's
-acknowledge level with its verdict and read data. The core acts only on a
-rising request that it sees after its own reset ends, and the slave raises a
-request only while the returned acknowledge is low, so neither reset alone
-can create or repeat an access. A core-side sequencer performs table writes
+acknowledge level with its verdict and read data, which the core loads
+before it raises the acknowledge and holds, through a core reset too, until
+the next access. The core acts only on a request that it has seen low since
+its own reset or its last acknowledge, the slave raises a request only while
+the returned acknowledge is low, and it takes no transfer while in reset, so
+neither reset alone can create or repeat an access. A core-side sequencer performs table writes
 over a narrow configuration bus to the slices, only while the engine is
 disabled and idle.
 
