@@ -36,10 +36,11 @@ Bench structure
        transfers, an unselected slave and a held ``ahb_ready``. It also
        checks every response the slave gives.
    * - ``tb/nfa_stream_source.sv``
-     - Ingress source. It holds a beat until it is taken, inserts gaps, fills
-       the ignored fields (``tkeep`` before the last beat, ``tuser`` after the
-       first, unkept bytes) with random values and keeps the low bytes of the
-       last beat with a random ``tkeep`` of the right count.
+     - Ingress source. It holds a beat until it is taken, inserts gaps, and
+       fills ``tuser`` after the first beat and unkept bytes with random
+       values. It also drives ``tkeep`` values that the specification does
+       not support, random before the last beat and any pattern of the
+       right count on it, which the engine decodes as the supported ones.
    * - ``tb/nfa_stream_sink.sv``
      - ``m_axis_tready`` patterns: always high, random, low, toggling and
        periodic.
