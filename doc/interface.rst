@@ -259,10 +259,10 @@ Rates and latency
      - 1 event a cycle while the merge queue is empty, 0.5 while it is not
      -
 
-In ``bytes_per_cycle`` the bench counts the payload bytes of unescaped
-segments that the engine accepts, over the cycles between two accepted beats,
-while the segment buffer is full and every event is taken at once. The
-engine then takes one 8-byte beat every four cycles.
+In ``bytes_per_cycle`` the bench counts the bytes of unescaped segments that
+the engine decodes between two accepted beats, while the segment buffer is
+full and every event is taken at once (Verification plan, section Figures).
+The engine then takes one 8-byte beat every four cycles.
 
 Registers and tables
 --------------------

@@ -110,12 +110,12 @@ What is checked
        An access that starts while ``BRIDGE`` reads 0 must end with ERROR.
    * - Rates and latency
      - The workload run fails when a latency probe takes more than 20 cycles,
-       when the segment probe takes more than 540 cycles, or when fewer than
-       two payload bytes a cycle are taken while the buffer is full. The
-       flows run applies the same rate check to 64-byte and 128-byte
-       segments of 48 flows, which switch flows every 32 or 64 cycles. The
-       streams run fails when a burst of events leaves slower than one
-       event a cycle with ``m_axis_tready`` high.
+       when the segment probe takes more than 540 cycles, or when the engine
+       decodes other than two bytes a cycle while the buffer is full. The
+       flows run checks the payload bytes taken against two a cycle for
+       64-byte and 128-byte segments of 48 flows, which switch flows every
+       32 or 64 cycles. The streams run fails when a burst of events leaves
+       slower than one event a cycle with ``m_axis_tready`` high.
    * - Watchdog
      - Every run fails if nothing moves (no beat, event or access) for 20 us,
        or when it passes its time limit, and every wait in a run has its own
@@ -125,11 +125,12 @@ The margins of four and five edges are one edge wider than the three edges
 that the Engine interface document gives for the synchronizer, because the
 slave registers every output.
 
-The rate checks allow 16 bytes (two beats) against two bytes a cycle over
-the whole window, because the window opens and closes on accepted beats and
-the last beat of a segment can be partial. A window that stays full for
-fewer than 400 cycles fails, so that a rate check never passes on a window
-too short to measure.
+The flows run's rate check allows 16 bytes (two beats) against two bytes a
+cycle over the whole window, because its window opens and closes on accepted
+beats and counts their bytes. It also fails when the buffer stays full for
+fewer than 400 cycles, so that it never passes on a window too short to
+measure. The workload's rate check allows nothing, because its window counts
+the bytes that the engine decoded (see Figures).
 
 An event burst is timed from the cycle in which its first event is taken to
 the cycle in which its last is taken, both counted. The burst of one slice
@@ -317,12 +318,25 @@ against the engine's goals.
        1,024-byte unescaped segment, sent into an idle engine, to the
        acceptance of the event for its last byte.
    * - ``FIGURE bytes_per_cycle``
-     - Payload bytes accepted over the cycles between the first beat taken
-       after ``s_axis_tready`` has been low for two cycles with the source
-       valid (the buffer is full) and the last beat of the unescaped traffic,
-       with ``m_axis_tready`` high throughout. These segments are 576 to
-       1,500 bytes long and even, so the segment buffer, not the segment
-       list, limits ingress.
+     - Decoded bytes a cycle, printed with five decimals, over the cycles
+       between the first beat taken after ``s_axis_tready`` has been low for
+       two cycles with the source valid (the buffer is full) and the last
+       beat of the unescaped traffic, with ``m_axis_tready`` high throughout.
+       These segments are 576 to 1,500 bytes long and even, so the segment
+       buffer, not the segment list, limits ingress. See below for the bytes
+       that the window counts.
+
+While the buffer is full, the engine holds 516 beats (the buffer's 512 and
+two in each queue beside it) and takes a beat only when it has finished
+one. Each beat taken after the window opens therefore counts the bytes of
+the beat 516 places before it in the stream, and the window's cycles are
+those in which the engine decoded exactly these bytes. Counting the taken
+beats' own bytes instead would be off by the partial last beats that the
+engine holds at either end. At every beat taken, the count must equal two
+bytes for each cycle since the window opened, so the run fails at the
+first beat after a lost cycle. A window that opens with fewer than 516
+beats behind it fails too. In the window of about 14,700 cycles one lost
+cycle reads 1.99986 (``bench-5`` in the Bench runs record).
 
 The run also prints the average over the whole sustained run, fill and
 drain included, and the times at which its traffic starts and ends, which
@@ -509,6 +523,12 @@ These are not checked.
   after only one slice still owes events are not timed.
 * The single-cycle ``s_axis_tready`` drops for buffer bank conflicts are
   allowed anywhere.
+* In the flows run the segment list, not the buffer, limits ingress, and the
+  engine's content still grows during the rate window, so the window reads
+  above two bytes a cycle (4,520 bytes in 2,231 cycles and 3,048 in 1,487
+  at 1,792 positions, ``bench-5`` in the Bench runs record) and would not
+  show a few lost cycles. Some of its flows also carry a partial escape from
+  the earlier traffic into the window.
 * ``STATUS.ENABLE`` is compared only with no segment open, and ``IDLE`` is
   only checked for reading 1 too early and for reaching 1 in time.
 * Scan ports are held at 0 and ``scan_out`` is not read.

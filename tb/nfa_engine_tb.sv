@@ -16,6 +16,8 @@ module nfa_engine_tb;
   localparam real HCLK_PHASE = 0.313;
   localparam int RESET_EDGES = 16;
   localparam int RATE_SLACK = 16;
+  // The engine holds 516 beats while the segment buffer is full, the buffer's 512 and two in each queue beside it
+  localparam int HELD_BEATS = 516;
   localparam int SWITCH_LENGTHS [2] = '{64, 128};
   localparam int IDLE_SETTLE = 100;
   localparam int IDLE_CYCLES = 20000;
@@ -706,6 +708,8 @@ module nfa_engine_tb;
     board.rate_last_cycle = -1;
     board.rate_bytes = 0;
     board.rate_beats = 0;
+    board.rate_lag = HELD_BEATS;
+    board.rate_held.delete();
     rate_beats = queue_traffic(20000, 48, 576, 1500, needles, 2, 0, 3, 1'b1);
     rate_beats += queue_traffic(2100, 1, 2100, 2100, needles, 2, 0, 0, 1'b1);
     rate_beats += queue_traffic(12000, 48, 576, 1500, needles, 2, 0, 3, 1'b1);
@@ -727,13 +731,13 @@ module nfa_engine_tb;
     end else begin
       rate = real'(board.rate_bytes) / real'(board.rate_last_cycle - board.rate_first_cycle);
     end
-    $display("FIGURE bytes_per_cycle %.3f", rate);
-    note($sformatf("workload: %0d bytes in %0d beats and %0d cycles with the buffer full", board.rate_bytes,
+    $display("FIGURE bytes_per_cycle %.5f", rate);
+    note($sformatf("workload: %0d bytes of %0d beats decoded in %0d cycles with the buffer full", board.rate_bytes,
                    board.rate_beats, board.rate_last_cycle - board.rate_first_cycle));
 
-    // Check two bytes a cycle, allowing for the window's ends
-    if (2 * (board.rate_last_cycle - board.rate_first_cycle) > board.rate_bytes + RATE_SLACK)
-      fail($sformatf("ingress took %0d bytes in %0d cycles with the buffer full, fewer than two a cycle",
+    // Check two bytes a cycle over the whole window
+    if (2 * (board.rate_last_cycle - board.rate_first_cycle) > board.rate_bytes)
+      fail($sformatf("the engine decoded %0d bytes in %0d cycles with the buffer full, fewer than two a cycle",
                      board.rate_bytes, board.rate_last_cycle - board.rate_first_cycle));
     note($sformatf("workload: whole run average %.3f bytes a cycle (%0d bytes in %0d cycles)",
                    real'(board.bytes_taken - phase_bytes) / real'(board.last_event_cycle - phase_start),

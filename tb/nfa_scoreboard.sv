@@ -53,6 +53,9 @@ package nfa_scoreboard;
     longint rate_last_cycle;
     longint rate_bytes;
     longint rate_beats;
+    int rate_lag;
+    int rate_held [$];
+    bit rate_diverged;
 
     function new();
       model = null;
@@ -76,6 +79,8 @@ package nfa_scoreboard;
       rate_last_cycle = -1;
       rate_bytes = 0;
       rate_beats = 0;
+      rate_lag = 0;
+      rate_diverged = 1'b0;
     endfunction
 
     function void fail(string message);
@@ -194,6 +199,7 @@ package nfa_scoreboard;
     function void take_beat(bit [63:0] data, bit [7:0] keep, bit last, bit [6:0] user);
       bit first;
       int count;
+      int freed;
       first = !model.segment_open;
       if (first && model.enable == STATE_FALSE && !control_in_flight)
         fail($sformatf("segment of flow %0d started while ENABLE is 0", user[5:0]));
@@ -211,15 +217,27 @@ package nfa_scoreboard;
         segment_times.push_back(now);
 
       // Rate window from the first beat taken with the buffer full
+      // With a lag, a beat taken in the window counts the bytes of the beat that many places earlier, which the
+      // engine finished to make room for it. The count must then keep exactly to two bytes a cycle.
       if (rate_beats_left > 0) begin
         rate_beats_left--;
+        rate_held.push_back(count);
+        freed = rate_held.size() > rate_lag ? rate_held.pop_front() : 0;
         if (rate_full) begin
           if (rate_first_cycle < 0) begin
             rate_first_cycle = cycle;
+            if (rate_held.size() < rate_lag)
+              fail($sformatf("rate window opened after only %0d beats, fewer than the %0d that the engine holds",
+                             rate_held.size(), rate_lag));
           end else begin
             rate_last_cycle = cycle;
-            rate_bytes += count;
+            rate_bytes += freed;
             rate_beats++;
+            if (rate_lag > 0 && !rate_diverged && rate_bytes != 2 * (cycle - rate_first_cycle)) begin
+              rate_diverged = 1'b1;
+              fail($sformatf("rate window: %0d bytes decoded in the %0d cycles since it opened, not two a cycle",
+                             rate_bytes, cycle - rate_first_cycle));
+            end
           end
         end
       end
