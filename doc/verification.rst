@@ -525,7 +525,7 @@ These are not checked.
   allowed anywhere.
 * In the flows run the segment list, not the buffer, limits ingress, and the
   engine's content still grows during the rate window, so the window reads
-  above two bytes a cycle (4,520 bytes in 2,231 cycles and 3,048 in 1,487
+  above two bytes a cycle (4,520 bytes in 2,245 cycles and 3,048 in 1,487
   at 1,792 positions, ``bench-5`` in the Bench runs record) and would not
   show a few lost cycles. Some of its flows also carry a partial escape from
   the earlier traffic into the window.
