@@ -325,3 +325,137 @@ check had no lock file to compare.
 Not checked: the mutant, coverage and gate-level checks at 1,024, 1,280 and
 1,536 positions, the goals check at any size, and the layout of any size but
 1,792. The run times were taken with other work on the machine.
+
+Rate window
+-----------
+
+The workload's ``bytes_per_cycle`` read 2.000 at 1,792 positions from
+29,368 bytes in 14,686 cycles (1.99973), and 1.999 at 1,280 and 1,536
+positions, against a goal of at least 2.0. To find the missing cycles, a
+copy of the bench outside the repository printed every cycle of the window
+from the ports, the window's state and the normalizer's pair outputs, and
+ran in the simulator at all four sizes. The simulator gave the same bytes
+and cycles as Verilator at 1,792 and 1,280. The opening and closing beats at
+1,792 (valid, ready, kept bytes of a last beat, window full):
+
+.. code-block:: none
+
+   11224  tvalid 1  tready 0                window full
+   11225  tvalid 1  tready 1                window full   opening beat
+   ...
+   25910  tvalid 1  tready 0  tlast 1  2 B  window full
+   25911  tvalid 1  tready 1  tlast 1  2 B  window full   closing beat
+
+No cycle is lost inside the window. The normalizer emits a pair of two
+bytes in every cycle of every window, at every size, and ``s_axis_tready``
+is low only between beats, one of which is taken about every four cycles.
+The loss lies at the ends. After every beat taken in the window (3,684 of
+3,684 at 1,792), the engine holds exactly the bytes of the last 516 beats,
+which are the 512 of the buffer and two in each queue beside it. The cycles
+between two beats taken are therefore spent on the beats 516 places
+earlier, not on the beats taken, and the partial last beats among those
+516 differ at the two ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Positions
+     - Bytes short of 516 full beats, opening
+     - Same, closing
+     - Cycles missing
+   * - 1,024
+     - 10
+     - 14
+     - 2
+   * - 1,280
+     - 20
+     - 28
+     - 4
+   * - 1,536
+     - 20
+     - 28
+     - 4
+   * - 1,792
+     - 12
+     - 16
+     - 2
+
+Moving the ends by a beat does not help. At 1,792, counting the cycles as
+last minus first plus one gives 1.99959, and counting the opening beat
+instead of the closing one (a partial beat of 2 bytes) gives 2.00041, more
+than the engine can decode.
+
+``bench-5`` is the bench of commit ``eee0df3``. Each beat taken in the
+workload's window counts the bytes of the beat 516 places before it, and
+the figure is printed with five decimals. At every beat the count must
+equal two bytes for each cycle since the window opened, and the window must
+open with 516 beats behind it. The workload's end check no longer allows 16
+bytes. The flows run keeps its window and allowance.
+
+.. code-block:: none
+
+   signoff run signoff/nfa_engine.toml --only lock,design,bench -j 4 --out build/h26_base
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 67 s
+   signoff run signoff/nfa_engine_p1024.toml --only lock,design,bench -j 4 --out build/h26_p1024
+   PASS  bench        16 of 16 items passed, 64 s
+   signoff run build/scratch/scratch_1280.toml --only design,bench -j 4 --out build/h26_1280
+   PASS  bench        16 of 16 items passed, 70 s
+   signoff run build/scratch/scratch_1536.toml --only design,bench -j 4 --out build/h26_1536
+   PASS  bench        16 of 16 items passed, 72 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Positions
+     - Before
+     - ``bench-5``
+   * - 1,024
+     - 29,426 bytes in 14,715 cycles, 2.000
+     - 29,430 bytes in 14,715 cycles, 2.00000
+   * - 1,280
+     - 29,212 bytes in 14,610 cycles, 1.999
+     - 29,220 bytes in 14,610 cycles, 2.00000
+   * - 1,536
+     - 29,076 bytes in 14,542 cycles, 1.999
+     - 29,084 bytes in 14,542 cycles, 2.00000
+   * - 1,792
+     - 29,368 bytes in 14,686 cycles, 2.000
+     - 29,372 bytes in 14,686 cycles, 2.00000
+
+The figures before at 1,024 and 1,536 come from the simulator's runs of the
+traced copy, the others from the runs in Slice sizes. The other two figures
+are unchanged (526 and 19 cycles at every size).
+
+Each new check was seen to fail on a copy outside the repository. With an
+RTL copy whose normalizer skips its decision in one cycle (core cycle
+18,000), the workload run in the simulator failed and printed the lost
+cycle, while the previous bench passed it with 2.000 (29,368 bytes in
+14,687 cycles):
+
+.. code-block:: none
+
+   BENCH FAIL 12528.435 ns cycle 18052: rate window: 13652 bytes decoded in the 6827 cycles since it opened, not two a cycle
+   FIGURE bytes_per_cycle 1.99986
+   BENCH FAIL 24535.948 ns cycle 35354: the engine decoded 29372 bytes in 14687 cycles with the buffer full, fewer than two a cycle
+
+Bench copies with a lag of 515 and 517 beats failed at cycles 11,445 and
+11,448, about 220 cycles after the opening, and one with 800 failed
+at the opening ("rate window opened after only 772 beats, fewer than the
+800 that the engine holds").
+
+The flows run's windows, which count the beats taken, read 4,520 bytes in
+2,245 cycles (2.013) and 3,048 bytes in 1,487 cycles (2.050) at 1,792 in
+``bench-5``, and the simulator gave 2,231 cycles for the first. In these
+windows the segment list limits ingress and the engine's content grows
+(from 984 to 1,046 bytes in the simulator's trace of 64-byte segments).
+In three cycles and two cycles of them the normalizer emitted a one-byte
+pair or none, all in or after segments of flows 3 and 8, which the trace
+shows holding a ``%`` and a ``%`` with a digit from the earlier traffic.
+The flows check cannot show these cycles, and it was not changed.
+
+Not checked: the mutant, coverage, gate-level and goals checks, and the
+rate of the flows run with a window like the workload's. The lag of 516
+beats holds while the buffer, not the segment list, limits ingress, as in
+the workload run.
