@@ -26,9 +26,6 @@ module nfa_ahb_master (
   // Rising edges of hclk so far
   longint edges = 0;
 
-  // Rising edges of hclk since hresetn rose
-  int released_edges = 0;
-
   // Transfers of the current batch
   access_t batch [$];
 
@@ -62,18 +59,14 @@ module nfa_ahb_master (
   always @(posedge hclk)
     edges <= edges + 1;
 
-  always @(posedge hclk or negedge hresetn)
-    if (!hresetn)
-      released_edges <= 0;
-    else
-      released_edges <= released_edges + 1;
-
   function automatic void complain(string message);
     errors++;
     $display("BENCH FAIL %.3f ns hclk edge %0d: %s", $realtime, edges + 1, message);
   endfunction
 
   // Check every response the slave gives
+  // The slave's outputs are registers that take hresetn at an edge, so the reset values are checked from the
+  // second edge at which hresetn is low.
   always @(posedge hclk) begin
     if (!hresetn) begin
       reset_edges++;
@@ -155,13 +148,7 @@ module nfa_ahb_master (
     if (batch.size() == 0 || !hresetn)
       return;
 
-    // Hold the first address phase until the slave's reset has ended
-    // The slave's reset ends at the second rising edge after hresetn rises, so the first address phase is sampled at the third.
-    while (released_edges < 2) begin
-      @(posedge hclk or negedge hresetn);
-      if (!hresetn)
-        return;
-    end
+    // Present the first address phase at once, even in the cycle in which hresetn rose
     #0.01;
     drive_address(batch[0]);
     presented = 0;

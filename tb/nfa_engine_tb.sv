@@ -14,6 +14,7 @@ module nfa_engine_tb;
 
   localparam real HCLK_PERIOD = 1.25;
   localparam real HCLK_PHASE = 0.313;
+  localparam real FABRIC_RELEASE_DELAY = 0.05;
   localparam int RESET_EDGES = 16;
   localparam int RATE_SLACK = 16;
   localparam int SWITCH_LENGTHS [2] = '{64, 128};
@@ -153,6 +154,7 @@ module nfa_engine_tb;
   longint shared_last = -1;
   int shared_events = 0;
   realtime fall_time = 0.0;
+  longint release_edge = 0;
 
   // Clocks
   initial begin
@@ -275,6 +277,14 @@ module nfa_engine_tb;
     item.prot = 4'(random.next());
     item.wdata = data;
     return item;
+  endfunction
+
+  function automatic string outcome_text(access_t item);
+    if (item.aborted)
+      return "cut";
+    if (item.response)
+      return "ERROR";
+    return "OKAY";
   endfunction
 
   // Run a pipelined batch; the model's view of idle holds for all of it
@@ -460,6 +470,15 @@ module nfa_engine_tb;
     end
   endtask
 
+  // Release hresetn just after a rising edge of hclk, as AHB-Lite does
+  task automatic release_fabric();
+    @(posedge hclk);
+    #(FABRIC_RELEASE_DELAY);
+    clear_of_edges();
+    hresetn = 1'b1;
+    release_edge = ahb.edges;
+  endtask
+
   // Apply the resets for at least the given edges of both clocks
   task automatic reset_pulse(bit core, bit fabric, int edges = RESET_EDGES, real stagger = 0.0);
     clear_of_edges();
@@ -477,12 +496,11 @@ module nfa_engine_tb;
       if (core)
         rst_n = 1'b1;
       #(stagger);
-      clear_of_edges();
       if (fabric)
-        hresetn = 1'b1;
+        release_fabric();
     end else begin
       if (fabric)
-        hresetn = 1'b1;
+        release_fabric();
       #(-stagger);
       clear_of_edges();
       if (core)
@@ -499,8 +517,7 @@ module nfa_engine_tb;
     join
     #0.07;
     rst_n = 1'b1;
-    #0.41;
-    hresetn = 1'b1;
+    release_fabric();
     checks = 1'b1;
     ahb.checking = 1'b1;
   endtask
@@ -521,14 +538,13 @@ module nfa_engine_tb;
     bit [31:0] value;
     bit response;
 
-    // Read ID in the first cycle that takes transfers
+    // Read ID at the first hclk edge after hresetn rises
     wait (hresetn === 1'b1);
-    @(posedge hclk);
     item = make_access(32'(ADDRESS_ID), 1'b0, '0);
     raw_access(item);
-    if (item.aborted || item.response || item.rdata != ID_VALUE)
-      fail($sformatf("ID read in the first hclk cycle after the fabric reset ended: %s, 0x%08h",
-                     item.aborted ? "cut" : item.response ? "ERROR" : "OKAY", item.rdata));
+    if (item.aborted || item.response || item.waits == 0 || item.rdata != ID_VALUE)
+      fail($sformatf("ID read at hclk edge %0d after hresetn rose: %s after %0d wait states, 0x%08h",
+                     item.address_edge - release_edge, outcome_text(item), item.waits, item.rdata));
 
     // Read PARAMS once the core is out of reset
     do begin
@@ -1857,14 +1873,12 @@ module nfa_engine_tb;
           #(random.below(1200) / 1000.0);
           reset_pulse(1'b0, 1'b1, 20 + 4 * round);
           polling = 1'b0;
+
+          // Read at the first edge after the release
+          // The read starts here, before this branch yields, so the poller sees polling low and never competes.
+          expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
         end
       join
-
-      // Access in the first cycle that takes transfers
-      if (!hresetn)
-        @(posedge hresetn);
-      @(posedge hclk);
-      expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
       expect_access(32'(ADDRESS_SEGMENTS), 1'b0, '0, 3'b010, 1'b0);
       if (model.enable != STATE_TRUE)
         set_enable(1'b1);
@@ -1885,7 +1899,6 @@ module nfa_engine_tb;
           reset_pulse(1'b0, 1'b1, 16);
         end
       join
-      @(posedge hclk);
       expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
     end
     set_enable(1'b1);
@@ -1960,14 +1973,14 @@ module nfa_engine_tb;
             end
           endcase
           polling = 1'b0;
+
+          // Read at the first edge after hresetn alone rises
+          if (round == 1)
+            expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
         end
       join
-      if (round == 1) begin
-        @(posedge hclk);
-        expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
-      end else begin
+      if (round != 1)
         recover_core(set, 1'b1);
-      end
       wait_idle(60000);
     end
   endtask
@@ -2017,7 +2030,6 @@ module nfa_engine_tb;
             wait_bridge();
             expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
           end else begin
-            @(posedge hclk);
             expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
             if (model.enable != STATE_FALSE)
               set_enable(1'b0);
