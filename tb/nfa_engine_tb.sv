@@ -1832,11 +1832,46 @@ module nfa_engine_tb;
     wait_idle(60000);
   endtask
 
+  // Pulse hresetn alone and place one transfer's address phase at the given edge after the release
+  task automatic access_after_release(inout access_t item, input int edge_index);
+    reset_pulse(1'b0, 1'b1);
+    repeat (edge_index - 1)
+      @(posedge hclk);
+    perform(item);
+    if (item.address_edge != release_edge + edge_index)
+      fail($sformatf("bench: address phase at hclk edge %0d after hresetn rose, meant for edge %0d",
+                     item.address_edge - release_edge, edge_index));
+  endtask
+
+  // Require a transfer after the release to be performed
+  function automatic bit served_after_release(access_t item, int edge_index);
+    string name;
+    string result;
+    name = item.write ? "write" : "read";
+    name = $sformatf("%s 0x%04h at hclk edge %0d after hresetn rose", name, item.address[15:0], edge_index);
+    if (item.aborted) begin
+      fail({name, ": cut"});
+      return 1'b0;
+    end
+    result = $sformatf("%s after %0d wait states", outcome_text(item), item.waits);
+    if (!item.write)
+      result = $sformatf("%s, 0x%08h", result, item.rdata);
+    note($sformatf("  %s: %s", name, result));
+    if (item.response || item.waits == 0) begin
+      fail($sformatf("%s: %s after %0d wait states, the core is up and the transfer must be performed", name,
+                     outcome_text(item), item.waits));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Fabric reset alone and both resets, in traffic and in accesses
   task automatic test_fabric_reset();
     nfa_pattern_set set;
     string needles [$];
     longint events_before;
+    access_t item;
+    bit [15:0] second_edge_reads [3];
     limit_ns = 300000.0;
 
     step = "fabric reset: load";
@@ -1900,6 +1935,39 @@ module nfa_engine_tb;
         end
       join
       expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+    end
+
+    // Write CONTROL and read ID at the first and the second edge after the release
+    step = "fabric reset: first edges";
+    note("fabric reset: transfers at the first and second hclk edge after hresetn rises");
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      set_enable(1'b0);
+      wait_idle();
+      item = make_access(32'(ADDRESS_CONTROL), 1'b1, 32'h1);
+      access_after_release(item, edge_index);
+      void'(served_after_release(item, edge_index));
+      item = make_access(32'(ADDRESS_CONTROL), 1'b0, '0);
+      perform(item);
+      if (item.aborted || item.response || item.rdata != 32'h1) begin
+        fail($sformatf("CONTROL read %s 0x%08h after a write of 1 at hclk edge %0d after hresetn rose",
+                       outcome_text(item), item.rdata, edge_index));
+      end else begin
+        send(45 + edge_index, 1'b1, "gzip after the release");
+        wait_idle();
+      end
+
+      item = make_access(32'(ADDRESS_ID), 1'b0, '0);
+      access_after_release(item, edge_index);
+      if (served_after_release(item, edge_index) && item.rdata != ID_VALUE)
+        fail($sformatf("ID reads 0x%08h at hclk edge %0d after hresetn rose", item.rdata, edge_index));
+    end
+
+    // Read core-side registers at the second edge
+    second_edge_reads = '{ADDRESS_STATUS, ADDRESS_PARAMS, ADDRESS_SEGMENTS};
+    foreach (second_edge_reads[i]) begin
+      item = make_access(32'(second_edge_reads[i]), 1'b0, '0);
+      access_after_release(item, 2);
+      void'(served_after_release(item, 2));
     end
     set_enable(1'b1);
 
