@@ -15,6 +15,9 @@ module nfa_engine_tb;
   localparam real HCLK_PERIOD = 1.25;
   localparam real HCLK_PHASE = 0.313;
   localparam real FABRIC_RELEASE_DELAY = 0.05;
+  localparam real CLK_FRACTION = 0.2;
+  localparam int COUNT_POSITION = 5;
+  localparam int COUNT_BYTES = 96;
   localparam int RESET_EDGES = 16;
   localparam int RATE_SLACK = 16;
   localparam int SWITCH_LENGTHS [2] = '{64, 128};
@@ -205,6 +208,7 @@ module nfa_engine_tb;
   always @(negedge rst_n) begin
     fall_time = $realtime;
     core_up = 1'b0;
+    board.now = $realtime;
     board.core_fall(ahb.edges);
     #0.005;
     if (checks && (s_tready !== 1'b0 || m_tvalid !== 1'b0))
@@ -2053,11 +2057,118 @@ module nfa_engine_tb;
     end
   endtask
 
+  // Tables in which every decoded byte completes one pattern in slice 0
+  function automatic nfa_pattern_set counting_tables();
+    nfa_pattern_set set;
+    set = new(positions);
+    clear_tables(set);
+    for (int s = 0; s < SLICES; s++)
+      set.class_used[s][0] = 1'b1;
+    set.start_bits[0][COUNT_POSITION] = 1'b1;
+    set.accept_bits[0][COUNT_POSITION] = 1'b1;
+    set.reach[0][0][COUNT_POSITION] = 1'b1;
+    return set;
+  endfunction
+
+  // Send a segment of one event a byte and wait for its first event
+  task automatic start_counting(int flow);
+    longint events_before;
+    longint start;
+    events_before = board.events_taken;
+    start = cycle;
+    send(flow, 1'b1, repeat_text("z", COUNT_BYTES));
+    while (board.events_taken == events_before) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail("bench: no event within 2,000 cycles of a counting segment");
+        return;
+      end
+    end
+  endtask
+
+  // Fill the batch of one sweep step: an EVENTS read, or a CONTROL write of 1 and its read-back
+  function automatic void sweep_batch(bit write);
+    pending_batch.delete();
+    if (write) begin
+      pending_batch.push_back(make_access(32'(ADDRESS_CONTROL), 1'b1, 32'h1));
+      pending_batch.push_back(make_access(32'(ADDRESS_CONTROL), 1'b0, '0));
+    end else begin
+      pending_batch.push_back(make_access(32'(ADDRESS_EVENTS), 1'b0, '0));
+    end
+  endfunction
+
+  // Time one unbroken batch in clk cycles, from its first address phase to the end of its last data phase
+  task automatic time_batch(bit write, output int cycles);
+    longint events_before;
+    realtime length;
+    string name;
+    events_before = board.events_taken;
+    sweep_batch(write);
+    @(posedge hclk);
+    perform_batch();
+    length = pending_batch[pending_batch.size() - 1].done_time - pending_batch[0].address_time;
+    cycles = int'(length / period_ns) + 1;
+    name = write ? "a CONTROL write and read" : "an EVENTS read";
+    note($sformatf("reset sweep: timed %s at %.3f ns (%0d clk cycles) with %0d events taken", name, length, cycles,
+                   board.events_taken - events_before));
+    if (!write && board.events_taken == events_before)
+      fail("bench: no event was taken during the timed EVENTS read");
+  endtask
+
+  // Start rst_n's fall in each clk cycle of a batch, from its first address phase to the end of its last data phase
+  // A CONTROL write is followed by a CONTROL read. The core performs accesses in bus order and serves no request
+  // raised before its reset, so a read that ends with OKAY after an OKAY write must return 1.
+  task automatic sweep_clk_cycles(bit write, int cycles, nfa_pattern_set counting);
+    for (int offset = -1; offset <= cycles; offset++) begin
+      access_t first;
+      string outcome;
+      if (write && model.enable != STATE_FALSE)
+        set_enable(1'b0);
+      if (!write)
+        start_counting(20 + (offset + 1) % 40);
+      sweep_batch(write);
+
+      // Run the batch with rst_n falling in cycle offset after the address phase
+      @(posedge hclk);
+      fork
+        perform_batch();
+        begin
+          #(HCLK_PERIOD + period_ns * offset + CLK_FRACTION);
+          reset_pulse(1'b1, 1'b0);
+        end
+      join
+      first = pending_batch[0];
+      outcome = outcome_text(first);
+      if (!write && !first.aborted && !first.response)
+        outcome = $sformatf("OKAY %0d", first.rdata);
+      if (write)
+        outcome = {outcome, ", read-back ", outcome_text(pending_batch[1])};
+      if (write && !pending_batch[1].aborted && !pending_batch[1].response)
+        outcome = $sformatf("%s %0d", outcome, pending_batch[1].rdata);
+      note($sformatf("  fall in clk cycle %0d: %s", offset, outcome));
+      if (write && !first.aborted && !first.response && !pending_batch[1].aborted && !pending_batch[1].response
+          && pending_batch[1].rdata != 32'h1)
+        fail($sformatf("CONTROL read 0x%08h after an OKAY write of 1, rst_n falling in clk cycle %0d",
+                       pending_batch[1].rdata, offset));
+
+      // Recover, checking that the write was not performed after the reset
+      wait_bridge();
+      expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+      if (!write) begin
+        load(counting);
+        set_enable(1'b1);
+      end
+    end
+  endtask
+
   // A reset started in each cycle of one core-side access
   task automatic test_reset_sweep();
     nfa_pattern_set set;
+    nfa_pattern_set counting;
     access_t item;
     int length;
+    int read_cycles;
+    int write_cycles;
     string kinds [3];
     limit_ns = 350000.0;
     kinds = '{"rst_n", "hresetn", "both"};
@@ -2106,6 +2217,22 @@ module nfa_engine_tb;
         end
       end
     end
+
+    // Sweep rst_n over the clk cycles of an EVENTS read while events are counted, and of a CONTROL write
+    step = "reset sweep: clk cycles";
+    note("reset sweep: rst_n in each clk cycle of an access");
+    counting = counting_tables();
+    load(counting);
+    set_enable(1'b1);
+    start_counting(2);
+    time_batch(1'b0, read_cycles);
+    set_enable(1'b0);
+    wait_idle();
+    time_batch(1'b1, write_cycles);
+    note("reset sweep: rst_n over an EVENTS read with events counted");
+    sweep_clk_cycles(1'b0, read_cycles, counting);
+    note("reset sweep: rst_n over a CONTROL write followed by a CONTROL read");
+    sweep_clk_cycles(1'b1, write_cycles, counting);
 
     // Run traffic after the sweep
     step = "reset sweep: traffic";

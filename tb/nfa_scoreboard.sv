@@ -30,9 +30,14 @@ package nfa_scoreboard;
     longint up_edge [$];
     byte bridge_history [$];
 
-    // Port history
+    // Port history since the last core reset, and over the period that it ended
     realtime segment_times [$];
     realtime event_times [$];
+    realtime period_start;
+    realtime last_fall;
+    realtime ended_start;
+    realtime ended_segment_times [$];
+    realtime ended_event_times [$];
     longint beats_taken;
     longint events_taken;
     longint bytes_taken;
@@ -61,6 +66,9 @@ package nfa_scoreboard;
       core_up = 1'b0;
       fall_edge.push_back(0);
       bridge_history.push_back(2);
+      period_start = 0.0;
+      last_fall = -1.0;
+      ended_start = -1.0;
       idle_confirmed = 1'b0;
       control_in_flight = 1'b0;
       latency_active = 1'b0;
@@ -103,6 +111,11 @@ package nfa_scoreboard;
       fall_edge.push_back(edge_count);
       if (model != null)
         model.core_reset();
+      ended_start = period_start;
+      ended_segment_times = segment_times;
+      ended_event_times = event_times;
+      period_start = now;
+      last_fall = now;
       segment_times.delete();
       event_times.delete();
       idle_confirmed = 1'b0;
@@ -167,10 +180,18 @@ package nfa_scoreboard;
       return 1'b0;
     endfunction
 
-    function longint count_until(bit events, realtime limit);
+    function longint count_until(bit events, realtime limit, bit ended = 1'b0);
       longint total;
       total = 0;
-      if (events) begin
+      if (ended && events) begin
+        foreach (ended_event_times[i])
+          if (ended_event_times[i] <= limit)
+            total++;
+      end else if (ended) begin
+        foreach (ended_segment_times[i])
+          if (ended_segment_times[i] <= limit)
+            total++;
+      end else if (events) begin
         foreach (event_times[i])
           if (event_times[i] <= limit)
             total++;
@@ -366,6 +387,15 @@ package nfa_scoreboard;
             if (longint'(value) < (low & 64'hFFFFFFFF) || longint'(value) > (high & 64'hFFFFFFFF))
               fail($sformatf("%s read %0d, expected %0d to %0d", target == TARGET_SEGMENTS ? "SEGMENTS" : "EVENTS",
                              value, low, high));
+
+          // Check a read that the last core reset met in its data phase against the counts before the fall
+          // The core serves no request that was raised before its reset, so an OKAY read was performed before the fall.
+          end else if (item.address_time > ended_start && item.address_time < last_fall && item.done_time > last_fall) begin
+            low = count_until(target == TARGET_EVENTS, item.address_time, 1'b1);
+            high = count_until(target == TARGET_EVENTS, last_fall, 1'b1);
+            if (longint'(value) < (low & 64'hFFFFFFFF) || longint'(value) > (high & 64'hFFFFFFFF))
+              fail($sformatf("%s read %0d across rst_n, expected %0d to %0d as counted before the fall",
+                             target == TARGET_SEGMENTS ? "SEGMENTS" : "EVENTS", value, low, high));
           end
         end
         TARGET_BRIDGE: begin
