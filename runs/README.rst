@@ -552,3 +552,13 @@ record says otherwise. Hold is before hold repair.
      - 0
      -
      - ``release-1.1.rst``
+   * - ``bench-5``
+     - both
+     - RTL bench, resets at the bus
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``

@@ -325,3 +325,154 @@ check had no lock file to compare.
 Not checked: the mutant, coverage and gate-level checks at 1,024, 1,280 and
 1,536 positions, the goals check at any size, and the layout of any size but
 1,792. The run times were taken with other work on the machine.
+
+Resets at the bus
+-----------------
+
+``bench-5`` ran the bench of commit ``3556dfa`` on the RTL of commit
+``733c69e`` and on two copies of the RTL in the build folder. Commit
+``733c69e`` takes ``hresetn`` as the slave's synchronous reset, so that the
+slave serves a transfer from the first ``hclk`` edge after the release, and
+it loads the crossing's response only in an access's last cycle before the
+acknowledge, with an assertion that the response stands still while the
+acknowledge is high. On the RTL of commit ``36f7c58`` a transfer at the
+first or second edge after the release ended with a zero-wait OKAY and did
+nothing, and a core reset in the acknowledge phase cleared ``response_ok``
+and reloaded ``response_rdata`` while the slave could still sample them.
+
+The bench's master had held its first address phase until the third edge
+after the release, to suit the old slave. The bench now releases
+``hresetn`` 50 ps after a rising edge of ``hclk``, and the master starts at
+once, so the ``ID`` read of every run and the reads after each release of
+``hresetn`` alone fall on the first edge. The fabric_reset run gained seven
+transfers at the first and second edge after a release, and the
+reset_sweep run a fall of ``rst_n`` in each ``clk`` cycle of an ``EVENTS``
+read (16 falls) and of a ``CONTROL`` write with its read-back (32 falls).
+The twelve runs are the most that the sign-off command takes, so both tests
+are steps of existing runs. The two copies were run through copies of
+``design.json`` and ``signoff/nfa_engine.toml`` that name them:
+
+.. code-block:: none
+
+   signoff run signoff/nfa_engine.toml --only lock,design,bench -j 4 --out build/so_head
+   signoff run signoff/nfa_engine.toml --only lock,design,bench,coverage -j 4 --out build/so_head_cov
+   signoff run signoff/nfa_engine_p1024.toml --only lock,design,bench -j 4 --out build/so_p1024
+   signoff run build/scratch/nfa_engine_old.toml --only lock,design,bench -j 4 --out build/so_old
+   signoff run build/scratch/nfa_engine_planted.toml --only lock,design,bench -j 4 --out build/so_planted
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - RTL
+     - Runs passed
+     - Failures
+   * - ``733c69e``
+     - 12 of 12
+     - none, and no assertion in any log
+   * - ``733c69e``, derivative of 1,024 positions
+     - 12 of 12
+     - none
+   * - ``36f7c58`` (every RTL file of that commit)
+     - 0 of 12
+     - every run at its first ``ID`` read, and fabric_reset, reset_minimum
+       and reset_sweep at reads after a release of ``hresetn``
+   * - ``733c69e`` with the response loaded in every reset cycle and
+       ``response_ok`` cleared by the reset
+     - 8 of 12
+     - tables, core_reset, fabric_reset and reset_sweep stop at the
+       assertion
+
+On ``36f7c58`` every run failed at its first transfer:
+
+.. code-block:: none
+
+   BENCH FAIL 33.438 ns hclk edge 27: transfer completed without a wait state
+   BENCH FAIL 33.448 ns cycle 48: ID read at hclk edge 1 after hresetn rose: OKAY after 0 wait states, 0x00000000
+
+The fabric_reset run stopped after 20 errors at the fourth of the seven new
+transfers. A scratch build of the same bench with that limit raised to
+1,000 showed all seven failing alike, and both ``CONTROL`` writes reading
+back 0:
+
+.. code-block:: none
+
+   BENCH FAIL 5643.448 ns cycle 8132: write 0x0008 at hclk edge 1 after hresetn rose: OKAY after 0 wait states, the core is up and the transfer must be performed
+   BENCH FAIL 5653.448 ns cycle 8146: CONTROL read OKAY 0x00000000 after a write of 1 at hclk edge 1 after hresetn rose
+   BENCH FAIL 5833.448 ns cycle 8406: read 0x0010 at hclk edge 2 after hresetn rose: OKAY after 0 wait states, the core is up and the transfer must be performed
+
+On ``733c69e`` each of the seven ends with OKAY, the core-side transfers
+after 6 wait states and ``ID`` after 1.
+
+The ``clk`` sweep shows the response fault at the ports only as ERROR in
+place of OKAY, which the interface allows. ``36f7c58`` has no assertion,
+and in that scratch build the sweep's own step passed. The fault shows
+through the assertion in the planted copy. Its reset_sweep run stopped at
+874 ns in the older ``hclk`` sweep, and a rerun of the sign-off command's
+build with ``+verilator+error+limit+100000`` gave 21 failures within the new
+step: falls 7 to 13 of the ``EVENTS`` read, and falls 7 to 13 and 23 to 29
+of the write and its read-back, each in an acknowledge phase. The first of
+them:
+
+.. code-block:: none
+
+   [8043000] %Error: nfa_core_regs.sv:309: Assertion failed in nfa_engine_tb.dut.u_core_regs: core registers: response changed at an edge with the acknowledge high (ok 1 to 0, data 0x00000008 to 0x0000000a)
+
+The counts for ``36f7c58`` come from the scratch build, and those of the
+planted copy from the rerun.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Falls in the ``clk`` sweep
+     - ``733c69e``
+     - ``36f7c58``
+     - planted copy
+   * - ``EVENTS`` read ERROR
+     - 8
+     - 12
+     - 12
+   * - ``EVENTS`` read OKAY, reading 8
+     - 8
+     - 4
+     - 4
+   * - write ERROR, read-back ERROR
+     - 8
+     - 11
+     - 11
+   * - write OKAY, read-back ERROR
+     - 17
+     - 16
+     - 16
+   * - write OKAY, read-back OKAY reading 1
+     - 7
+     - 5
+     - 5
+
+The three bench figures are unchanged (19 cycles, 526 cycles, 2.000 bytes
+a cycle) at both sizes. Coverage gives 1,218 of 1,219 lines and 539 of 541
+branches, the same as the bench before these commits gives on ``733c69e``.
+The branches left are the ``default`` item of the table address decode and
+the ``else`` of ``ARMING`` in ``nfa_core_regs``, which no core reset of the
+stated length reaches now that the core no longer sees the fabric reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bench of ``733c69e``
+     - ``bench-5``
+   * - run time of the twelve runs, bench check
+     - 32.6 s
+     - 37.5 s
+   * - run time of the twelve runs, coverage check
+     - 29.6 s
+     - 31.4 s
+
+The reset_sweep run took 1.4 to 1.6 s before and 1.9 to 2.5 s after, and
+the rest of the spread came from other work on the machine. Not run: the
+gate-level, mutant and goals checks, the ECO configuration, and the sizes
+1,280 and 1,536. The Engine interface document, section Resets, still gives
+the slave's release at the second ``hclk`` edge after ``hresetn`` rises,
+which the RTL and the bench no longer follow.
