@@ -48,10 +48,12 @@ Bench structure
 
 ``clk`` runs at the period given by ``+period_ns`` (0.694 ns by default) and
 ``hclk`` at 1.25 ns, started 0.313 ns later, so the two clocks slide past
-each other through every phase. Reset edges are placed at least 4 ps away
+each other through every phase. ``rst_n`` rises and falls at any phase, and
+``hresetn`` falls at any phase but rises 50 ps after a rising edge of
+``hclk``, as AHB-Lite releases it. Reset edges are placed at least 4 ps away
 from every clock edge. Each run starts with both resets asserted for 24
-edges of each clock (16 in ``reset_minimum``), reads ``ID`` in the first
-cycle that takes transfers, and reads ``PARAMS``. The model takes
+edges of each clock (16 in ``reset_minimum``), reads ``ID`` at the first
+``hclk`` edge after ``hresetn`` rises, and reads ``PARAMS``. The model takes
 ``POSITIONS`` and the number of slices from ``PARAMS``, and every pattern
 layout is derived from them.
 
@@ -90,7 +92,9 @@ What is checked
      - Each transfer has at least one wait state, ERROR takes exactly two
        cycles, and the bus reads OKAY with no wait state outside a data
        phase, after IDLE and BUSY transfers, for an unselected slave and while
-       ``ahb_ready`` is held low by another slave.
+       ``ahb_ready`` is held low by another slave. The master starts
+       transfers from the first ``hclk`` edge after ``hresetn`` rises, and
+       these are judged like any other.
    * - Access outcomes
      - Every transfer's response is predicted from the access table. Table
        writes are predicted as refused when ``ENABLE`` is 1, a segment is
@@ -108,6 +112,9 @@ What is checked
        core-side address that is in progress when ``rst_n`` falls must end
        with ERROR if it completes five or more ``hclk`` edges after the fall.
        An access that starts while ``BRIDGE`` reads 0 must end with ERROR.
+       A ``SEGMENTS`` or ``EVENTS`` read that ``rst_n`` meets and that ends
+       with OKAY must return a count between the port counts at its address
+       phase and at the fall.
    * - Rates and latency
      - The workload run fails when a latency probe takes more than 20 cycles,
        when the segment probe takes more than 540 cycles, or when fewer than
@@ -140,14 +147,19 @@ least 48 events must be taken in that state, and its window may be 2 cycles
 longer than the number of events in it, because the slices do not start and
 finish owing events in the same cycle.
 
-The RTL relies on three internal rules that the bench cannot reach, because
-the sign-off command keeps the bench out of the design. They are written as
-immediate assertions in the modules concerned and are sampled at every
-rising edge of the module's clock while its reset is low. The context's
-clock is the slice's register clock, the gated copy of ``clk``, and a cycle
-in which that gate is closed moves none of the registers involved. A failed
-assertion stops the run with ``Assertion failed`` and the instance. The
-netlists carry no assertions, so these rules are checked on the RTL only.
+The RTL relies on internal rules that the bench cannot reach, because the
+sign-off command keeps the bench out of the design. They are written as
+immediate assertions in the modules concerned. Those of the flow table, the
+context and the merge unit are sampled at every rising edge of the module's
+clock while its reset is low. The context's clock is the slice's register
+clock, the gated copy of ``clk``, and a cycle in which that gate is closed
+moves none of the registers involved. The core registers' assertion must
+hold through a core reset, so it is sampled at every falling edge of
+``clk`` from the first reset on, reset included, and compares the response
+with its value before the last rising edge. A failed assertion stops the
+run with ``Assertion failed`` and the instance, and the sign-off command
+fails the run. The netlists carry no assertions, so these rules are checked
+on the RTL only.
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +188,17 @@ netlists carry no assertions, so these rules are checked on the RTL only.
        equals ``event_valid`` in every cycle, so the grant can be picked
        from it.
      - ``event_next`` delayed by one more register in ``nfa_slice_hits``
+   * - ``nfa_core_regs``
+     - ``response_ok`` and ``response_rdata`` never change at a ``clk`` edge
+       at which ``acknowledge`` was high before it, because the slave may
+       sample them behind its synchronizer until it sees the acknowledge
+       fall.
+     - the response loaded in every reset cycle, with ``response_ok``
+       cleared by the reset
 
 Each assertion was seen to fail on its planted fault and to pass on the RTL
-(``bench-4`` in the Bench runs record).
+(``bench-4`` in the Bench runs record, and ``bench-5`` for the core
+registers).
 
 Runs
 ----
@@ -263,9 +283,15 @@ The references to findings are to the Design review document.
      - findings 8 (reset with gates closed) and 9
    * - ``+test=fabric_reset``
      - ``hresetn`` alone in mid-traffic with reads or writes running, an
-       access in the first cycle that takes transfers, a ``CONTROL`` write
-       cut by ``hresetn`` and read back, and both resets in mid-traffic with
-       either released first.
+       access at the first ``hclk`` edge after the release, a ``CONTROL``
+       write cut by ``hresetn`` and read back, and both resets in mid-traffic
+       with either released first. Then ``hresetn`` alone at the minimum
+       length, each time followed by one transfer at the first or the second
+       edge after the release: a ``CONTROL`` write of 1 and an ``ID`` read at
+       each edge, and ``STATUS``, ``PARAMS`` and ``SEGMENTS`` reads at the
+       second. With the core out of reset, each must end with OKAY after a
+       wait state, the write must read back 1 and let a segment through, and
+       ``ID`` must read 0x4E464131.
      - finding 9
    * - ``+test=reset_minimum``
      - Power-up with both resets at the minimum length, then ``rst_n`` alone,
@@ -276,7 +302,13 @@ The references to findings are to the Design review document.
      - ``rst_n``, ``hresetn`` and both started in each ``hclk`` cycle (with a
        varying fraction) of a ``STATUS`` or ``SEGMENTS`` read, a ``CONTROL``
        write and a ``REACH_COMMIT`` write, at the minimum length, each
-       followed by a check of ``CONTROL``.
+       followed by a check of ``CONTROL``. Then ``rst_n`` alone at the
+       minimum length, falling in each ``clk`` cycle from the address phase
+       to the end of the data phase of an ``EVENTS`` read, while every byte
+       of a 96-byte segment sends an event, and of a ``CONTROL`` write of 1
+       followed by a ``CONTROL`` read. A read-back that ends with OKAY after
+       an OKAY write must return 1, and ``CONTROL`` must read 0 after the
+       reset.
      - finding 9
    * - ``+test=random +seed=1``
      - Random tables over every position of every slice: five random classes
@@ -345,7 +377,8 @@ The bench files include their packages by path from the project root, with
 guards, so they build in any order. A run ends with ``BENCH PASS`` or with
 ``BENCH FAIL`` and the number of errors, and each error line gives the time,
 the ``clk`` cycle, what was expected and what was seen. A run stops after 20
-errors. The twelve runs take about 35 s together on the RTL at full size.
+errors. The twelve runs take about 35 s together on the RTL at full size
+(31 to 38 s in ``bench-5``, with other work on the machine).
 
 The bench sizes itself from ``PARAMS``, so the same runs check every accepted
 slice size. Add ``-DNFA_POSITIONS=1024`` (or 1,280 or 1,536) to the build to
@@ -441,14 +474,18 @@ of a group's hit slots, is open.
 Coverage
 --------
 
-The sign-off command's coverage check runs all twelve runs on the RTL. On
-the RTL with the assertions it gives 99.9% of lines (1,208 of 1,209) and
-99.8% of branches (544 of 545), against 90%. The wait of a save on the
-restore's low half, which no run reached, has been removed, and the context
-asserts that a save never meets that half. The line not reached is the ``default``
-item of the table address decode in ``nfa_core_regs``, which a table access
-at offsets 0x500 to 0x7FF of a slice would reach and which the tables run
-does not make.
+The sign-off command's coverage check runs all twelve runs on the RTL. In
+``bench-5`` it gives 99.9% of lines (1,218 of 1,219) and 99.6% of branches
+(539 of 541), against 90%. The wait of a save on the restore's low half,
+which no run reached, has been removed, and the context asserts that a save
+never meets that half. The line not reached is the ``default`` item of the
+table address decode in ``nfa_core_regs``, which a table access at offsets
+0x500 to 0x7FF of a slice would reach and which the tables run does not
+make. The other branch not reached is the ``else`` of ``ARMING`` in
+``nfa_core_regs``, taken only when the core leaves its reset with the
+request still high. The slave drops its request within three ``hclk``
+edges of seeing the core in reset, and the core reset lasts at least 16
+edges of each clock, so no legal stimulus reaches it.
 
 Checks beyond the bench
 -----------------------
@@ -516,3 +553,7 @@ These are not checked.
 * Whether a write to one slice's tables also clears the other slices'
   vectors is not distinguished, because every load writes to all four
   slices.
+* A ``CONTROL`` write that ``rst_n`` meets shows its effect only through a
+  read-back performed before the fall, because the reset clears
+  ``CONTROL``. A write that ends with OKAY and whose read-back ends with
+  ERROR is checked for its response alone.
