@@ -14,6 +14,10 @@ module nfa_engine_tb;
 
   localparam real HCLK_PERIOD = 1.25;
   localparam real HCLK_PHASE = 0.313;
+  localparam real FABRIC_RELEASE_DELAY = 0.05;
+  localparam real CLK_FRACTION = 0.2;
+  localparam int COUNT_POSITION = 5;
+  localparam int COUNT_BYTES = 96;
   localparam int RESET_EDGES = 16;
   localparam int RATE_SLACK = 16;
   // The engine holds 516 beats while the segment buffer is full, the buffer's 512 and two in each queue beside it
@@ -155,6 +159,7 @@ module nfa_engine_tb;
   longint shared_last = -1;
   int shared_events = 0;
   realtime fall_time = 0.0;
+  longint release_edge = 0;
 
   // Clocks
   initial begin
@@ -205,6 +210,7 @@ module nfa_engine_tb;
   always @(negedge rst_n) begin
     fall_time = $realtime;
     core_up = 1'b0;
+    board.now = $realtime;
     board.core_fall(ahb.edges);
     #0.005;
     if (checks && (s_tready !== 1'b0 || m_tvalid !== 1'b0))
@@ -277,6 +283,14 @@ module nfa_engine_tb;
     item.prot = 4'(random.next());
     item.wdata = data;
     return item;
+  endfunction
+
+  function automatic string outcome_text(access_t item);
+    if (item.aborted)
+      return "cut";
+    if (item.response)
+      return "ERROR";
+    return "OKAY";
   endfunction
 
   // Run a pipelined batch; the model's view of idle holds for all of it
@@ -462,6 +476,15 @@ module nfa_engine_tb;
     end
   endtask
 
+  // Release hresetn just after a rising edge of hclk, as AHB-Lite does
+  task automatic release_fabric();
+    @(posedge hclk);
+    #(FABRIC_RELEASE_DELAY);
+    clear_of_edges();
+    hresetn = 1'b1;
+    release_edge = ahb.edges;
+  endtask
+
   // Apply the resets for at least the given edges of both clocks
   task automatic reset_pulse(bit core, bit fabric, int edges = RESET_EDGES, real stagger = 0.0);
     clear_of_edges();
@@ -479,12 +502,11 @@ module nfa_engine_tb;
       if (core)
         rst_n = 1'b1;
       #(stagger);
-      clear_of_edges();
       if (fabric)
-        hresetn = 1'b1;
+        release_fabric();
     end else begin
       if (fabric)
-        hresetn = 1'b1;
+        release_fabric();
       #(-stagger);
       clear_of_edges();
       if (core)
@@ -501,8 +523,7 @@ module nfa_engine_tb;
     join
     #0.07;
     rst_n = 1'b1;
-    #0.41;
-    hresetn = 1'b1;
+    release_fabric();
     checks = 1'b1;
     ahb.checking = 1'b1;
   endtask
@@ -523,14 +544,13 @@ module nfa_engine_tb;
     bit [31:0] value;
     bit response;
 
-    // Read ID in the first cycle that takes transfers
+    // Read ID at the first hclk edge after hresetn rises
     wait (hresetn === 1'b1);
-    @(posedge hclk);
     item = make_access(32'(ADDRESS_ID), 1'b0, '0);
     raw_access(item);
-    if (item.aborted || item.response || item.rdata != ID_VALUE)
-      fail($sformatf("ID read in the first hclk cycle after the fabric reset ended: %s, 0x%08h",
-                     item.aborted ? "cut" : item.response ? "ERROR" : "OKAY", item.rdata));
+    if (item.aborted || item.response || item.waits == 0 || item.rdata != ID_VALUE)
+      fail($sformatf("ID read at hclk edge %0d after hresetn rose: %s after %0d wait states, 0x%08h",
+                     item.address_edge - release_edge, outcome_text(item), item.waits, item.rdata));
 
     // Read PARAMS once the core is out of reset
     do begin
@@ -1820,11 +1840,46 @@ module nfa_engine_tb;
     wait_idle(60000);
   endtask
 
+  // Pulse hresetn alone and place one transfer's address phase at the given edge after the release
+  task automatic access_after_release(inout access_t item, input int edge_index);
+    reset_pulse(1'b0, 1'b1);
+    repeat (edge_index - 1)
+      @(posedge hclk);
+    perform(item);
+    if (item.address_edge != release_edge + edge_index)
+      fail($sformatf("bench: address phase at hclk edge %0d after hresetn rose, meant for edge %0d",
+                     item.address_edge - release_edge, edge_index));
+  endtask
+
+  // Require a transfer after the release to be performed
+  function automatic bit served_after_release(access_t item, int edge_index);
+    string name;
+    string result;
+    name = item.write ? "write" : "read";
+    name = $sformatf("%s 0x%04h at hclk edge %0d after hresetn rose", name, item.address[15:0], edge_index);
+    if (item.aborted) begin
+      fail({name, ": cut"});
+      return 1'b0;
+    end
+    result = $sformatf("%s after %0d wait states", outcome_text(item), item.waits);
+    if (!item.write)
+      result = $sformatf("%s, 0x%08h", result, item.rdata);
+    note($sformatf("  %s: %s", name, result));
+    if (item.response || item.waits == 0) begin
+      fail($sformatf("%s: %s after %0d wait states, the core is up and the transfer must be performed", name,
+                     outcome_text(item), item.waits));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Fabric reset alone and both resets, in traffic and in accesses
   task automatic test_fabric_reset();
     nfa_pattern_set set;
     string needles [$];
     longint events_before;
+    access_t item;
+    bit [15:0] second_edge_reads [3];
     limit_ns = 300000.0;
 
     step = "fabric reset: load";
@@ -1861,14 +1916,12 @@ module nfa_engine_tb;
           #(random.below(1200) / 1000.0);
           reset_pulse(1'b0, 1'b1, 20 + 4 * round);
           polling = 1'b0;
+
+          // Read at the first edge after the release
+          // The read starts here, before this branch yields, so the poller sees polling low and never competes.
+          expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
         end
       join
-
-      // Access in the first cycle that takes transfers
-      if (!hresetn)
-        @(posedge hresetn);
-      @(posedge hclk);
-      expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
       expect_access(32'(ADDRESS_SEGMENTS), 1'b0, '0, 3'b010, 1'b0);
       if (model.enable != STATE_TRUE)
         set_enable(1'b1);
@@ -1889,8 +1942,40 @@ module nfa_engine_tb;
           reset_pulse(1'b0, 1'b1, 16);
         end
       join
-      @(posedge hclk);
       expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+    end
+
+    // Write CONTROL and read ID at the first and the second edge after the release
+    step = "fabric reset: first edges";
+    note("fabric reset: transfers at the first and second hclk edge after hresetn rises");
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      set_enable(1'b0);
+      wait_idle();
+      item = make_access(32'(ADDRESS_CONTROL), 1'b1, 32'h1);
+      access_after_release(item, edge_index);
+      void'(served_after_release(item, edge_index));
+      item = make_access(32'(ADDRESS_CONTROL), 1'b0, '0);
+      perform(item);
+      if (item.aborted || item.response || item.rdata != 32'h1) begin
+        fail($sformatf("CONTROL read %s 0x%08h after a write of 1 at hclk edge %0d after hresetn rose",
+                       outcome_text(item), item.rdata, edge_index));
+      end else begin
+        send(45 + edge_index, 1'b1, "gzip after the release");
+        wait_idle();
+      end
+
+      item = make_access(32'(ADDRESS_ID), 1'b0, '0);
+      access_after_release(item, edge_index);
+      if (served_after_release(item, edge_index) && item.rdata != ID_VALUE)
+        fail($sformatf("ID reads 0x%08h at hclk edge %0d after hresetn rose", item.rdata, edge_index));
+    end
+
+    // Read core-side registers at the second edge
+    second_edge_reads = '{ADDRESS_STATUS, ADDRESS_PARAMS, ADDRESS_SEGMENTS};
+    foreach (second_edge_reads[i]) begin
+      item = make_access(32'(second_edge_reads[i]), 1'b0, '0);
+      access_after_release(item, 2);
+      void'(served_after_release(item, 2));
     end
     set_enable(1'b1);
 
@@ -1964,23 +2049,130 @@ module nfa_engine_tb;
             end
           endcase
           polling = 1'b0;
+
+          // Read at the first edge after hresetn alone rises
+          if (round == 1)
+            expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
         end
       join
-      if (round == 1) begin
-        @(posedge hclk);
-        expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
-      end else begin
+      if (round != 1)
         recover_core(set, 1'b1);
-      end
       wait_idle(60000);
+    end
+  endtask
+
+  // Tables in which every decoded byte completes one pattern in slice 0
+  function automatic nfa_pattern_set counting_tables();
+    nfa_pattern_set set;
+    set = new(positions);
+    clear_tables(set);
+    for (int s = 0; s < SLICES; s++)
+      set.class_used[s][0] = 1'b1;
+    set.start_bits[0][COUNT_POSITION] = 1'b1;
+    set.accept_bits[0][COUNT_POSITION] = 1'b1;
+    set.reach[0][0][COUNT_POSITION] = 1'b1;
+    return set;
+  endfunction
+
+  // Send a segment of one event a byte and wait for its first event
+  task automatic start_counting(int flow);
+    longint events_before;
+    longint start;
+    events_before = board.events_taken;
+    start = cycle;
+    send(flow, 1'b1, repeat_text("z", COUNT_BYTES));
+    while (board.events_taken == events_before) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail("bench: no event within 2,000 cycles of a counting segment");
+        return;
+      end
+    end
+  endtask
+
+  // Fill the batch of one sweep step: an EVENTS read, or a CONTROL write of 1 and its read-back
+  function automatic void sweep_batch(bit write);
+    pending_batch.delete();
+    if (write) begin
+      pending_batch.push_back(make_access(32'(ADDRESS_CONTROL), 1'b1, 32'h1));
+      pending_batch.push_back(make_access(32'(ADDRESS_CONTROL), 1'b0, '0));
+    end else begin
+      pending_batch.push_back(make_access(32'(ADDRESS_EVENTS), 1'b0, '0));
+    end
+  endfunction
+
+  // Time one unbroken batch in clk cycles, from its first address phase to the end of its last data phase
+  task automatic time_batch(bit write, output int cycles);
+    longint events_before;
+    realtime length;
+    string name;
+    events_before = board.events_taken;
+    sweep_batch(write);
+    @(posedge hclk);
+    perform_batch();
+    length = pending_batch[pending_batch.size() - 1].done_time - pending_batch[0].address_time;
+    cycles = int'(length / period_ns) + 1;
+    name = write ? "a CONTROL write and read" : "an EVENTS read";
+    note($sformatf("reset sweep: timed %s at %.3f ns (%0d clk cycles) with %0d events taken", name, length, cycles,
+                   board.events_taken - events_before));
+    if (!write && board.events_taken == events_before)
+      fail("bench: no event was taken during the timed EVENTS read");
+  endtask
+
+  // Start rst_n's fall in each clk cycle of a batch, from its first address phase to the end of its last data phase
+  // A CONTROL write is followed by a CONTROL read. The core performs accesses in bus order and serves no request
+  // raised before its reset, so a read that ends with OKAY after an OKAY write must return 1.
+  task automatic sweep_clk_cycles(bit write, int cycles, nfa_pattern_set counting);
+    for (int offset = -1; offset <= cycles; offset++) begin
+      access_t first;
+      string outcome;
+      if (write && model.enable != STATE_FALSE)
+        set_enable(1'b0);
+      if (!write)
+        start_counting(20 + (offset + 1) % 40);
+      sweep_batch(write);
+
+      // Run the batch with rst_n falling in cycle offset after the address phase
+      @(posedge hclk);
+      fork
+        perform_batch();
+        begin
+          #(HCLK_PERIOD + period_ns * offset + CLK_FRACTION);
+          reset_pulse(1'b1, 1'b0);
+        end
+      join
+      first = pending_batch[0];
+      outcome = outcome_text(first);
+      if (!write && !first.aborted && !first.response)
+        outcome = $sformatf("OKAY %0d", first.rdata);
+      if (write)
+        outcome = {outcome, ", read-back ", outcome_text(pending_batch[1])};
+      if (write && !pending_batch[1].aborted && !pending_batch[1].response)
+        outcome = $sformatf("%s %0d", outcome, pending_batch[1].rdata);
+      note($sformatf("  fall in clk cycle %0d: %s", offset, outcome));
+      if (write && !first.aborted && !first.response && !pending_batch[1].aborted && !pending_batch[1].response
+          && pending_batch[1].rdata != 32'h1)
+        fail($sformatf("CONTROL read 0x%08h after an OKAY write of 1, rst_n falling in clk cycle %0d",
+                       pending_batch[1].rdata, offset));
+
+      // Recover, checking that the write was not performed after the reset
+      wait_bridge();
+      expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
+      if (!write) begin
+        load(counting);
+        set_enable(1'b1);
+      end
     end
   endtask
 
   // A reset started in each cycle of one core-side access
   task automatic test_reset_sweep();
     nfa_pattern_set set;
+    nfa_pattern_set counting;
     access_t item;
     int length;
+    int read_cycles;
+    int write_cycles;
     string kinds [3];
     limit_ns = 350000.0;
     kinds = '{"rst_n", "hresetn", "both"};
@@ -2021,7 +2213,6 @@ module nfa_engine_tb;
             wait_bridge();
             expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
           end else begin
-            @(posedge hclk);
             expect_access(32'(ADDRESS_CONTROL), 1'b0, '0, 3'b010, 1'b0);
             if (model.enable != STATE_FALSE)
               set_enable(1'b0);
@@ -2030,6 +2221,22 @@ module nfa_engine_tb;
         end
       end
     end
+
+    // Sweep rst_n over the clk cycles of an EVENTS read while events are counted, and of a CONTROL write
+    step = "reset sweep: clk cycles";
+    note("reset sweep: rst_n in each clk cycle of an access");
+    counting = counting_tables();
+    load(counting);
+    set_enable(1'b1);
+    start_counting(2);
+    time_batch(1'b0, read_cycles);
+    set_enable(1'b0);
+    wait_idle();
+    time_batch(1'b1, write_cycles);
+    note("reset sweep: rst_n over an EVENTS read with events counted");
+    sweep_clk_cycles(1'b0, read_cycles, counting);
+    note("reset sweep: rst_n over a CONTROL write followed by a CONTROL read");
+    sweep_clk_cycles(1'b1, write_cycles, counting);
 
     // Run traffic after the sweep
     step = "reset sweep: traffic";
