@@ -85,8 +85,8 @@ Pins
 ----
 
 The tables are written by ``doc/gen/pin_summary.py`` from the base
-revision's abstract LEF of each level (``build/<level>/abstract/``, clean
-release run of commit ``1d7a117``); the ECO revision's LEFs give the same pins. A pin's side
+revision's abstract LEF of each level (``build/<level>/abstract/``, runs
+``slice-route-11`` and ``top-route-20``); the ECO revision's LEFs give the same pins. A pin's side
 is the die edge nearest to it.
 
 ``nfa_engine``, 338 signal pins:
@@ -94,53 +94,53 @@ is the die edge nearest to it.
 =============================== ====== ===== =====
 Pins                            Side   Layer Count
 =============================== ====== ===== =====
-``m_axis_tdata[*]``             east   M4       40
-``m_axis_tdata[*]``             east   M6       24
-``m_axis_tready``               east   M6        1
-``m_axis_tvalid``               east   M6        1
-``ahb_addr[*]``                 north  M3       18
+``m_axis_tdata[*]``             east   M6       29
+``m_axis_tdata[*]``             east   M4       35
+``m_axis_tready``               east   M4        1
+``m_axis_tvalid``               east   M4        1
 ``ahb_addr[*]``                 north  M5       14
-``ahb_burst[*]``                north  M3        2
-``ahb_burst[*]``                north  M5        1
-``ahb_prot[*]``                 north  M3        2
-``ahb_prot[*]``                 north  M5        2
-``ahb_rdata[*]``                north  M3       20
-``ahb_rdata[*]``                north  M5       12
-``ahb_ready``                   north  M3        1
+``ahb_addr[*]``                 north  M3       18
+``ahb_burst[*]``                north  M5        2
+``ahb_burst[*]``                north  M3        1
+``ahb_prot[*]``                 north  M3        3
+``ahb_prot[*]``                 north  M5        1
+``ahb_rdata[*]``                north  M3       22
+``ahb_rdata[*]``                north  M5       10
+``ahb_ready``                   north  M5        1
 ``ahb_readyout``                north  M3        1
-``ahb_resp``                    north  M3        1
-``ahb_sel``                     north  M3        1
-``ahb_size[*]``                 north  M3        2
-``ahb_size[*]``                 north  M5        1
-``ahb_trans[*]``                north  M3        1
+``ahb_resp``                    north  M5        1
+``ahb_sel``                     north  M5        1
+``ahb_size[*]``                 north  M5        2
+``ahb_size[*]``                 north  M3        1
 ``ahb_trans[*]``                north  M5        1
-``ahb_wdata[*]``                north  M3       18
-``ahb_wdata[*]``                north  M5       14
-``ahb_write``                   north  M5        1
-``hclk``                        north  M3        1
+``ahb_trans[*]``                north  M3        1
+``ahb_wdata[*]``                north  M3       17
+``ahb_wdata[*]``                north  M5       15
+``ahb_write``                   north  M3        1
+``hclk``                        north  M5        1
 ``hresetn``                     north  M5        1
 ``scan_en``                     north  M5        1
-``scan_in[*]``                  north  M3       22
-``scan_in[*]``                  north  M5       14
-``scan_out[*]``                 north  M3       21
-``scan_out[*]``                 north  M5       15
+``scan_in[*]``                  north  M3       20
+``scan_in[*]``                  north  M5       16
+``scan_out[*]``                 north  M3       23
+``scan_out[*]``                 north  M5       13
 ``clk``                         west   M6        1
-``rst_n``                       west   M6        1
-``s_axis_tdata[*]``             west   M4       38
-``s_axis_tdata[*]``             west   M6       26
-``s_axis_tkeep[*]``             west   M4        5
-``s_axis_tkeep[*]``             west   M6        3
-``s_axis_tlast``                west   M6        1
+``rst_n``                       west   M4        1
+``s_axis_tdata[*]``             west   M4       39
+``s_axis_tdata[*]``             west   M6       25
+``s_axis_tkeep[*]``             west   M4        4
+``s_axis_tkeep[*]``             west   M6        4
+``s_axis_tlast``                west   M4        1
 ``s_axis_tready``               west   M4        1
-``s_axis_tuser[*]``             west   M4        4
-``s_axis_tuser[*]``             west   M6        3
-``s_axis_tvalid``               west   M4        1
+``s_axis_tuser[*]``             west   M6        2
+``s_axis_tuser[*]``             west   M4        5
+``s_axis_tvalid``               west   M6        1
 =============================== ====== ===== =====
 
 Ingress is on the west edge, match events on the east and AHB-Lite, the
 fabric clock and reset and scan on the north, as the specification places
 them. Each bus alternates between two layers along its edge. ``clk`` (y = 275.3 um) and
-``rst_n`` (y = 303.8 um) enter near the middle of the west edge, where the
+``rst_n`` (y = 254.1 um) enter near the middle of the west edge, where the
 spine and the core clock's tree start.
 
 ``nfa_slice``, 211 signal pins, all on the south edge on M5: the pair,
@@ -391,19 +391,58 @@ equal the working build's file for file.
 
 The routing layers, the slices' orientations and the grid are the base's.
 The die is higher than wide, and the pins keep their sides: ingress,
-``clk`` (y = 266.6 um) and ``rst_n`` (y = 250.3 um) on the west edge of the
+``clk`` (y = 265.7 um) and ``rst_n`` (y = 243.6 um) on the west edge of the
 spine, match events on its east edge, and AHB-Lite, ``hclk``, ``hresetn``
 and scan on the north edge over the channel between the north slices. The
 table is written by ``doc/gen/pin_summary.py`` from the derivative's
-abstract LEF (``build/nfa_engine_p1024/abstract/``, run ``p1024-top-5``).
+abstract LEF (``build/nfa_engine_p1024/abstract/``, run ``p1024-top-6``).
 
 ``nfa_engine`` of the derivative, 338 signal pins:
 
 =============================== ====== ===== =====
 Pins                            Side   Layer Count
 =============================== ====== ===== =====
+``m_axis_tdata[*]``             east   M4       44
+``m_axis_tdata[*]``             east   M6       20
+``m_axis_tready``               east   M6        1
+``m_axis_tvalid``               east   M4        1
+``ahb_addr[*]``                 north  M5       15
+``ahb_addr[*]``                 north  M3       17
+``ahb_burst[*]``                north  M3        2
+``ahb_burst[*]``                north  M5        1
+``ahb_prot[*]``                 north  M3        2
+``ahb_prot[*]``                 north  M5        2
+``ahb_rdata[*]``                north  M5       14
+``ahb_rdata[*]``                north  M3       18
+``ahb_ready``                   north  M3        1
+``ahb_readyout``                north  M5        1
+``ahb_resp``                    north  M3        1
+``ahb_sel``                     north  M5        1
+``ahb_size[*]``                 north  M3        2
+``ahb_size[*]``                 north  M5        1
+``ahb_trans[*]``                north  M3        2
+``ahb_wdata[*]``                north  M5       14
+``ahb_wdata[*]``                north  M3       18
+``ahb_write``                   north  M3        1
+``hclk``                        north  M3        1
+``hresetn``                     north  M5        1
+``scan_en``                     north  M5        1
+``scan_in[*]``                  north  M3       21
+``scan_in[*]``                  north  M5       15
+``scan_out[*]``                 north  M5       16
+``scan_out[*]``                 north  M3       20
+``clk``                         west   M4        1
+``rst_n``                       west   M6        1
+``s_axis_tdata[*]``             west   M4       37
+``s_axis_tdata[*]``             west   M6       27
+``s_axis_tkeep[*]``             west   M4        5
+``s_axis_tkeep[*]``             west   M6        3
+``s_axis_tlast``                west   M6        1
+``s_axis_tready``               west   M6        1
+``s_axis_tuser[*]``             west   M4        4
+``s_axis_tuser[*]``             west   M6        3
+``s_axis_tvalid``               west   M4        1
 =============================== ====== ===== =====
-338 signal pins
 
 VDD (power): 148 vertical straps on M7, width 0.544 um, pitch 2.7 um, from 7.074 to 403.974 um, spanning 4.041 to 528.399 um
 VSS (ground): 148 vertical straps on M7, width 0.544 um, pitch 2.7 um, from 5.724 to 402.624 um, spanning 4.041 to 528.507 um
