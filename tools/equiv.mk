@@ -30,7 +30,7 @@ EQUIV_HINTS_nfa_engine :=
 
 # Pick the gate that the bad-input target inverts
 EQUIV_BAD_PIN_nfa_slice := busy_register$$_DFF_P_/D
-EQUIV_BAD_PIN_nfa_engine := u_ahb_slave.ahb_rdata[0]$$_DFF_P_/D
+EQUIV_BAD_PIN_nfa_engine := u_ahb_slave.ahb_rdata[0]$$_SDFF_PP0_/D
 
 # List the libraries of every threshold voltage
 # Layout repair places SLVT cells, which synthesis leaves out.
