@@ -443,7 +443,7 @@ synthesis, and the vector and context bands divide the rows between the
 macro rows in proportion to the cells that each holds. The top then comes to
 655.8 x 549.7 um, with 12 um channels between the slices and a 60 um spine.
 
-The RTL is frozen for good at commit ``df0a4f3``. It came after the
+The RTL was frozen at commit ``df0a4f3``, which came after the
 feasibility study at 0.666 ns and the review of the first routed revision,
 which called for five event credits, the slice's ``event_next``, the output
 slots of ``m_axis``, a reset synchronizer beside each stream port and the
@@ -452,9 +452,12 @@ removal of two unreachable paths. At that commit the slice synthesizes to
 which 9 are the four slices and five SRAMs. At 58% utilization the slice's
 core is 316.764 x 239.760 um, or 317.844 x 240.840 um (76,549 um2, against
 the locked 76,640 um2) with its margins, and the top's die is 655.830 x
-549.720 um. The ECO revision at 1.5 GHz changes no RTL, and the base's
-floorplan, macros, pins, power grid and clock tree stay as this commit
-builds them.
+549.720 um. Commit ``733c69e`` then changed the AHB-Lite slave, the core
+registers and the top's resets to mend two faults at the bus (Engine
+interface, Resets), and the RTL is frozen again there. The slice's RTL is
+unchanged, and the top's own logic synthesizes to 9,651 cells. The ECO
+revision at 1.5 GHz changes no RTL, and the base's floorplan, macros, pins,
+power grid and clock tree stay as the frozen RTL builds them.
 
 Every slice port is registered on both sides, so the period is split between
 the top's wires and the slice's inside. Of the 694 ps, 20 ps is
