@@ -30,8 +30,8 @@ extraction at both corners, and times the function mode with the period file
 #. routes again every net that reaches a changed or removed cell, fills,
    extracts and times the result.
 
-The top's round first takes out hold buffers on failing input paths, one at
-a time, while the hold through the buffer keeps the margin and
+The top's round first takes out hold buffers on paths that fail setup, one
+at a time, while the hold through the buffer keeps the margin and
 ``ECO_HOLD_BUFFER_PS`` (30 ps) more, since flat timing reads the inputs'
 hold up to 10 ps worse than the top's own view. The final stage then writes fill, GDS,
 netlist, extraction and, for the slice, the abstract, as for the base.
@@ -81,7 +81,8 @@ A master's function is its name before the drive strength, so
 (``BUF``, ``HB1`` to ``HB4``) count as one function, and so do the inverters
 (``INV``, ``CKINVDC``). Net connections are not compared.
 
-The base revision of the final RTL freeze gives these limits (``make eco-checks``, run of commit ``b3d1836``).
+The base revision gives these limits (``make eco-checks`` in the
+``make signoff`` of the working build, ``runs/fabric-reset.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -97,10 +98,10 @@ The base revision of the final RTL freeze gives these limits (``make eco-checks`
      - 160,311
      - 2,371
    * - ``nfa_engine``
-     - 14,130
+     - 14,147
      - 9
-     - 140,413
-     - 423
+     - 140,277
+     - 424
 
 The check writes its figures to ``build/checks/work/<level>_eco_touched.txt``
 with a few instances of each class, and every change of another kind, as
@@ -120,10 +121,10 @@ comment lines. Two results are judged.
      - 0
 
 Note that the flow's timing repair also restructures logic. Between the top's
-clock tree DEF and its routed DEF of the base run, the repair added 8 logic
-cells (named ``remap*``) and removed 4, which the check counts as other
-changes. An ECO round must therefore keep its repair to sizing, threshold
-swaps and buffering.
+clock tree DEF and its routed DEF of the base run ``top-route-20``, the repair
+added 59 logic cells (named ``remap*``) and removed 68, which the check counts
+as other changes. An ECO round must therefore keep its repair to sizing,
+threshold swaps and buffering.
 
 ``make checks-fails-eco-touched LEVEL=<level>`` shows that the check fails.
 ``tests/cases/eco_moved.py`` writes two copies of the base DEF, one with 4% of
@@ -210,6 +211,8 @@ Liberty the script reads.
 On the base revision, timed on its final SPEF, the hand-off SDC of each level
 and mode gives the same worst slack at every corner as the constraints it was
 written from, read with their helper in a session of the same three corners.
+The table gives these slacks for the hand-off folders that the
+``make signoff`` of the working build wrote (``runs/fabric-reset.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -218,17 +221,17 @@ written from, read with their helper in a session of the same three corners.
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - ``nfa_slice`` func
-     - +20.69
-     - +5.63
+     - +20.21
+     - +5.69
    * - ``nfa_slice`` shift
-     - +7,726.69
-     - +5.63
+     - +7,726.21
+     - +5.69
    * - ``nfa_engine`` func
-     - +14.66
-     - +6.34
+     - +10.59
+     - +8.61
    * - ``nfa_engine`` shift
-     - +315.66
-     - +6.34
+     - +218.63
+     - +8.61
 
 Hand-off check
 ~~~~~~~~~~~~~~

@@ -47,7 +47,7 @@ mode (``func`` and ``shift``) and ``SHA256SUMS``. The views and how they are
 written are described in the ECO and hand-off notes (``doc/eco.rst``,
 section Hand-off views). Each corner's Liberty is written in a session that
 loads only that corner, so the fast view carries fast delays: its largest
-clock insertion at FF is 399.8 ps against 626.8 ps at SS at the top, and
+clock insertion at FF is 415.9 ps against 667.5 ps at SS at the top, and
 249.2 ps against 404.7 ps in the slice. The kit has one RC corner, so the
 three SPEF files of a folder are one extraction.
 
@@ -183,12 +183,15 @@ top's M7 pins is outside these figures and is the chip's to budget.
      - ECO
    * - slice, from its M6 pins
      - 1.5%
-     - 0.75% (release run of ``nfa_slice``)
-     - 0.77% (release run of ``nfa_slice_eco``)
+     - 0.75% (``nfa_slice``)
+     - 0.77% (``nfa_slice_eco``)
    * - top, from its M7 pins
      - 1.0%
-     - 0.54% (release run of ``nfa_engine``)
-     - 0.55% (release run of ``nfa_engine_eco``)
+     - 0.54% (``nfa_engine``)
+     - 0.55% (``nfa_engine_eco``)
+
+The figures are the sign-off command's, from the ``make signoff`` of the
+working build with ``--record`` (``runs/fabric-reset.rst``).
 
 Clocks
 ------
@@ -228,28 +231,28 @@ and the mean arrival at the registers that the SDC's port delays count from:
      - FF min / max
      - Mean arrival SS, TT, FF
    * - base, ``clk``
-     - 512.3 / 626.8 ps
-     - 387.5 / 479.2 ps
-     - 315.0 / 399.8 ps
-     - 624.2, 473.7, 388.8 ps
+     - 552.0 / 667.5 ps
+     - 418.9 / 505.0 ps
+     - 342.7 / 415.9 ps
+     - 663.8, 501.6, 409.5 ps
    * - ECO, ``clk``
-     - 512.4 / 626.8 ps
-     - 387.5 / 479.2 ps
-     - 315.0 / 399.8 ps
-     - 624.2, 473.7, 388.8 ps
+     - 552.1 / 667.5 ps
+     - 419.0 / 505.0 ps
+     - 342.7 / 415.9 ps
+     - 663.8, 501.6, 409.5 ps
    * - both, ``hclk``
      -
      -
      -
-     - 146.4, 106.2, 84.0 ps
+     - 138.5, 104.1, 85.0 ps
 
-The figures are from the hand-off folders of the clean release run of commit
-``1d7a117`` (``runs/release-1.0.rst``).
+The figures are from the hand-off folders that the ``make signoff`` of the
+working build wrote (``runs/fabric-reset.rst``).
 The core clock's insertion includes the slices' own trees (about 395 ps of
 it at SS) and the root-level clock gates that the idle limit needs. The
 skew of the core domain across both levels, SRAM clock pins included, is
-read by the project's flat check: 96.5 ps at SS in the base (limit 120 ps)
-and 96.4 ps in the ECO revision.
+read by the project's flat check in the same run: 99.3 ps at SS in the base
+(limit 120 ps) and 99.2 ps in the ECO revision.
 
 Resets
 ------
@@ -340,22 +343,24 @@ databases (``doc/eco.rst``, record in ``runs/``): cells resized or swapped to
 another threshold voltage, hold buffers added or taken out, and nets
 rerouted around them. The logic, ports, pins, outline, macros, power grid and
 clock tree are the base's, which the ECO sign-off's frozen check confirms.
-For the chip:
+For the chip, in the ``make signoff`` of the working build
+(``runs/fabric-reset.rst``):
 
 * ``clk`` runs at 666 ps instead of 694 ps, and every core-side budget stays
   the same in ps;
-* the Liberty arcs change by a few ps where the rounds touched port paths;
-  the insertion delays change by less than 0.1 ps;
+* the hand-off Liberty arcs change where the rounds touched port paths, at
+  the lowest table entry by up to 37 ps at SS at the top
+  (``m_axis_tdata[19]``) and 36 ps in the slice (``event_offset[4]``), and
+  the insertion delays by less than 0.1 ps;
 * the slice's round touched 39 of its 79,034 placed instances (0.05%: 37
-  resized, 2 hold buffers added) and the top's 153 of 14,130 (1.08%: 86
-  resized, 67 hold buffers taken out of input paths), by the project's
-  touched-instance check;
-* the input paths whose hold buffers the round took out have less hold
-  margin than in the base, and the worst hold is the same in both
-  revisions: +8.7 ps at the top and +5.7 ps flat, after the specification's
-  8 ps of hold uncertainty;
-* setup at SS is +10.5 ps at the top, +13.8 ps in the slice and +3.6 ps
-  flat, against +17.6, +22.4 and +13.8 ps in the base at 694 ps.
+  resized, 2 hold buffers added) and the top's 158 of 14,147 (1.12%: 147
+  resized, 7 hold buffers taken out of ``m_axis_tdata`` paths, 4 added), by
+  the project's touched-instance check;
+* hold at FF is +7.4 ps at the top and +2.8 ps flat (on ``s_axis_tdata[27]``),
+  against +9.9 and +5.7 ps in the base, after the specification's 8 ps of
+  hold uncertainty;
+* setup at SS is +2.8 ps at the top, +13.8 ps in the slice and +6.4 ps
+  flat, against +18.3, +22.4 and +10.6 ps in the base at 694 ps.
 
 Derivative of 1,024 positions
 -----------------------------
@@ -367,10 +372,11 @@ new flow's 1,024-byte segment, 19 cycles of match latency). ``PARAMS``
 reads ``0x00040400``. It is built by ``make POSITIONS=1024 LEVEL=nfa_engine
 all`` into ``build/nfa_slice_p1024/`` and ``build/nfa_engine_p1024/``, and
 signed off at 1.44 GHz by ``signoff/nfa_slice_p1024.toml`` and
-``signoff/nfa_engine_p1024.toml``, both with SIGNOFF PASS under the release
-bars in the clean run of release 1.1 (``runs/release-1.1.rst``). Its
-hand-off folders hold the same views as the base's, and those of that run
-equal the working build's file for file.
+``signoff/nfa_engine_p1024.toml``, both with SIGNOFF PASS on the working
+build with ``--record``, in the derivative's steps of ``make signoff`` run by
+their own commands (``runs/fabric-reset.rst``). Its hand-off folders hold the
+same views as the base's and were rebuilt by those steps. No clean-checkout
+release run of this design has been made.
 
 .. list-table::
    :header-rows: 1
@@ -444,15 +450,12 @@ Pins                            Side   Layer Count
 ``s_axis_tvalid``               west   M4        1
 =============================== ====== ===== =====
 
-VDD (power): 148 vertical straps on M7, width 0.544 um, pitch 2.7 um, from 7.074 to 403.974 um, spanning 4.041 to 528.399 um
-VSS (ground): 148 vertical straps on M7, width 0.544 um, pitch 2.7 um, from 5.724 to 402.624 um, spanning 4.041 to 528.507 um
-
 The slice has the base's 211 signal pins, all on M5 in the middle third of
 its south edge. The supplies are the base's nets and layers: 148 vertical
 M7 straps of each net at the top, 0.544 um wide at a 2.7 um pitch from
 x = 5.724 um to 403.974 um and from y = 4.041 um to about 528.4 um, and 43
 horizontal M6 straps of each net in the slice. The static IR drop is
-0.80% in the slice and 0.63% at the top (limits 1.5% and 1.0%).
+0.80% in the slice and 0.44% at the top (limits 1.5% and 1.0%).
 
 .. list-table::
    :header-rows: 1
@@ -463,15 +466,15 @@ horizontal M6 straps of each net in the slice. The static IR drop is
      - FF min / max
      - Mean arrival SS, TT, FF
    * - top, ``clk``
-     - 344.9 / 453.9 ps
-     - 264.4 / 346.4 ps
-     - 218.5 / 287.4 ps
-     - 466.2, 350.0, 284.3 ps
+     - 357.4 / 466.2 ps
+     - 272.5 / 355.0 ps
+     - 224.3 / 292.8 ps
+     - 480.8, 359.9, 291.7 ps
    * - top, ``hclk``
-     - 154.5 / 164.1 ps
-     - 117.6 / 126.1 ps
-     - 97.1 / 105.3 ps
-     - 176.1, 131.9, 107.7 ps
+     - 152.4 / 161.2 ps
+     - 117.8 / 124.5 ps
+     - 97.3 / 103.1 ps
+     - 193.8, 141.8, 113.1 ps
    * - slice, ``clk``
      - 225.7 / 315.3 ps
      - 169.3 / 242.8 ps
@@ -479,7 +482,7 @@ horizontal M6 straps of each net in the slice. The static IR drop is
      - 300.4, 227.5, 187.3 ps
 
 The figures come from the derivative's abstracts and hand-off SDCs. The
-flat skew of the core domain, SRAMs included, is 94.9 ps at SS.
+flat skew of the core domain, SRAMs included, is 92.6 ps at SS.
 
 Against the base, the derivative differs in these ways:
 
@@ -487,10 +490,9 @@ Against the base, the derivative differs in these ways:
   widened to 1.2 times as high as wide, with 15.02 um channels;
 * the engine's die is 217,507 um2 against 360,523 um2 (39.7% smaller), with
   53 SRAMs instead of 89;
-* setup at SS is +23.2 ps in the slice, +32.4 ps at the top and
-  +5.6 ps flat, on ``u_merge.head`` to ``m_axis_tvalid``; hold is +3.9 ps
-  at FF in the slice (+0.5 ps at TT, the thinnest margin of the
-  derivative), +2.7 ps at the top and +2.9 ps flat, on ``ahb_addr[7]``;
+* setup at SS is +23.2 ps in the slice, +22.4 ps at the top and
+  +16.3 ps flat; hold is +3.9 ps at FF in the slice (+0.5 ps at TT, the
+  thinnest margin of the derivative), +9.1 ps at the top and +8.7 ps flat;
 * no ECO revision at 1.5 GHz exists for it.
 
 Top-level DRC
@@ -498,12 +500,13 @@ Top-level DRC
 
 The sign-off command's DRC deck reads the top on a draw of windows, not the
 whole die, and takes the slices as checked by their own run, in which the
-slice's DRC also reads a draw. The base read 726 of the top's 3,630 windows
+slice's DRC also reads a draw. In the sign-off of the working build
+(``runs/fabric-reset.rst``), the base read 726 of the top's 3,630 windows
 and 160 of the slice's 800, and found no violation; the ECO revision's
-runs read the same windows and found none either (``runs/release-1.0.rst``,
-and again in ``runs/release-1.1.rst``). The derivative read 443 of its top's
-2,214 windows and 96 of its slice's 480, and found none. The router reports
-no violation on the whole of either level in any of the three builds. A full-die DRC run at the chip is still needed.
+runs read the same windows and found none either. The derivative read 443
+of its top's 2,214 windows and 96 of its slice's 480, and found none. The
+router reports no violation on the whole of either level in any of the three
+builds. A full-die DRC run at the chip is still needed.
 
 Requirements not met
 --------------------

@@ -572,3 +572,44 @@ record says otherwise. Hold is before hold repair.
      -
      -
      - ``bench.rst``
+   * - ``top-route-20``
+     - top
+     - GDS, after the RTL change at the bus
+     - +10.6, extracted
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 2,244
+     - ``fabric-reset.rst``
+   * - ``eco-2``
+     - top, ECO revision
+     - ECO round 1 on ``top-route-20``, GDS
+     - +2.2, extracted (0.666 ns)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 2,243
+     - ``fabric-reset.rst``
+   * - ``p1024-top-6``
+     - derivative top
+     - GDS, after the RTL change at the bus
+     - +16.3, extracted
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 2,139
+     - ``fabric-reset.rst``
+   * - ``signoff-fabric-reset``
+     - all
+     - ``make signoff --record`` of the three builds, working build
+     - base +22.4 (slice), +18.3 (top); ECO +13.8, +2.8; derivative
+       +23.2, +22.4
+     - 0
+     - +5.9, +9.9; +5.9, +7.4; +0.5 (TT), +9.1 (FF)
+     - 0
+     - 0
+     -
+     - ``fabric-reset.rst``
