@@ -269,7 +269,7 @@ The engine then takes one 8-byte beat every four cycles.
 
 A pair holds bytes of one flow, so a segment of an odd length loses half a
 pair. With the buffer full, a segment takes at least 3 cycles, and at least
-5 when its flow differs from the one before.
+5 when its flow differs from the one before and it has no start flag.
 
 Registers and tables
 --------------------
