@@ -90,7 +90,9 @@ module nfa_slice_context
     announce_flow <= next_flow;
   end
 
-  // Queue announcements behind the restore register
+  // Queue announcements until their segments begin
+  // Each segment's entry leaves the queue at the commit of its first pair, on every path, so the head always
+  // names the next segment to begin and the prefetch cannot fall behind.
   assign announce_waiting = announce_count != 0;
 
   always_ff @(posedge clock) begin
@@ -138,7 +140,10 @@ module nfa_slice_context
   assign held = (restore_state != RESTORE_EMPTY) & (restore_flow == read_flow);
   assign mismatch = wanted & ~held;
   assign abort = mismatch & (restore_state != RESTORE_EMPTY);
-  assign release_restore = first_commit & (restore_state != RESTORE_EMPTY);
+
+  // Release the restore register at every first commit
+  // A fetch that starts in the same cycle is for the segment that begins, so it is dropped too.
+  assign release_restore = first_commit;
 
   assign normal_valid = announce_waiting | announce_valid;
   assign normal_flow = announce_waiting ? announce_head : announce_flow;
@@ -153,10 +158,8 @@ module nfa_slice_context
   assign save_write = save_state == SAVE_WRITE;
   assign start = (restore_state == RESTORE_EMPTY) & target_valid & (save_state != SAVE_WRITE) & ~table_clear;
 
-  assign announce_pop = start & ~demand & announce_waiting;
-  assign announce_push = announce_valid
-                       & ~(start & ~demand & ~announce_waiting)
-                       & (announce_count != (ANNOUNCE_INDEX_BITS + 1)'(ANNOUNCE_DEPTH));
+  assign announce_pop = first_commit & announce_waiting;
+  assign announce_push = announce_valid;
 
   // Check that a save never meets the restore's low half
   // A save does not wait for the restore, so the two would meet on the port. The rule on the switch is the
@@ -173,6 +176,20 @@ module nfa_slice_context
                     save_flow, restore_flow);
       assert (!(update_switch & (restore_state == RESTORE_EMPTY)))
         else $error("slice context: flow switch from flow %0d with the restore register empty", current_flow);
+    end
+  end
+
+  // Check that each segment takes its own announcement
+  // The normalizer announces a segment before its first pair leaves, so the entry is queued by its commit.
+  always @(posedge clock) begin
+    if (reset_seen && !reset) begin
+      assert (!(first_commit & ~announce_waiting))
+        else $error("slice context: first pair of flow %0d commits with no announcement queued", update_flow);
+      assert (!(first_commit & announce_waiting & (announce_head != update_flow)))
+        else $error("slice context: first pair of flow %0d commits against the announcement of flow %0d",
+                    update_flow, announce_head);
+      assert (!(announce_push & (announce_count == (ANNOUNCE_INDEX_BITS + 1)'(ANNOUNCE_DEPTH))))
+        else $error("slice context: announcement of flow %0d meets a full queue", announce_flow);
     end
   end
 `endif
