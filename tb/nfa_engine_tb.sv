@@ -25,6 +25,11 @@ module nfa_engine_tb;
   localparam int SWITCH_LENGTHS [2] = '{64, 128};
   localparam int IDLE_SETTLE = 100;
   localparam int IDLE_CYCLES = 20000;
+  localparam int PACE_SEGMENTS = 400;
+  localparam int PACE_LENGTH = 10;
+  localparam int PACE_CYCLES = 5;
+  localparam int PACE_EDGE = 40;
+  localparam int PACE_FLOWS = 8;
 
   // Clocks and resets
   real period_ns = 0.694;
@@ -160,6 +165,9 @@ module nfa_engine_tb;
   int shared_events = 0;
   realtime fall_time = 0.0;
   longint release_edge = 0;
+  bit pace_active = 1'b0;
+  longint pace_starts [$];
+  longint pace_ends [$];
 
   // Clocks
   initial begin
@@ -249,8 +257,11 @@ module nfa_engine_tb;
         stall_run = 0;
       end
 
-      if (rst_n && rise_edges > 2 && s_tvalid && s_tready)
+      if (rst_n && rise_edges > 2 && s_tvalid && s_tready) begin
+        if (pace_active && !model.segment_open)
+          pace_starts.push_back(cycle);
         board.take_beat(s_tdata, s_tkeep, s_tlast, s_tuser);
+      end
 
       // Check the egress handshake
       if (rst_n && last_valid && !last_ready && last_resets == board.core_resets) begin
@@ -267,6 +278,8 @@ module nfa_engine_tb;
       if (rst_n && m_tvalid && m_tready) begin
         if (burst_active)
           time_burst_event();
+        if (pace_active)
+          pace_ends.push_back(cycle);
         board.take_event(m_tdata);
       end
     end
@@ -1526,6 +1539,13 @@ module nfa_engine_tb;
     step = "flows: switch rate";
     foreach (SWITCH_LENGTHS[i])
       switch_rate(SWITCH_LENGTHS[i], needles);
+
+    // Measure the scan rate after short start segments, from a core reset
+    step = "flows: core reset";
+    note("flows: core reset before the prefetch steps");
+    reset_pulse(1'b1, 1'b0);
+    recover_core(null, 1'b0);
+    prefetch_rate();
   endtask
 
   // Keep the buffer full with short unescaped segments of many flows and count the bytes taken
@@ -2247,6 +2267,148 @@ module nfa_engine_tb;
     wait_idle();
   endtask
 
+  // Every letter in a class of its own in slice 0, and z alone at one of its positions
+  // The other slices keep every byte in class 0, so that the load stays short. Their contexts still switch flows.
+  function automatic nfa_pattern_set letter_tables();
+    nfa_pattern_set set;
+    int position;
+    set = new(positions);
+    clear_tables(set);
+    for (int s = 0; s < SLICES; s++)
+      set.class_used[s][0] = 1'b1;
+    for (int letter = 0; letter < 26; letter++) begin
+      set.class_map[0]["a" + letter] = 6'(letter + 1);
+      set.class_used[0][letter + 1] = 1'b1;
+    end
+    position = 256 * (groups - 1) + 40;
+    set.start_bits[0][position] = 1'b1;
+    set.accept_bits[0][position] = 1'b1;
+    set.reach[0][26][position] = 1'b1;
+    return set;
+  endfunction
+
+  function automatic string random_letters(int length);
+    string text;
+    text = "";
+    repeat (length)
+      text = {text, string'(8'("a" + random.below(25)))};
+    return text;
+  endfunction
+
+  function automatic int next_flow(ref int turn);
+    turn++;
+    return turn % PACE_FLOWS;
+  endfunction
+
+  // Queue 10-byte segments that end in z, on flows in turn
+  function automatic void queue_pace(ref int turn);
+    for (int i = 0; i < PACE_SEGMENTS; i++)
+      send(next_flow(turn), 1'b0, {random_letters(PACE_LENGTH - 1), "z"});
+  endfunction
+
+  // Time one group of 10-byte segments in steady state, by their first beats and by their events
+  // The first and last PACE_EDGE segments of the group are left out. The lead-in holds the fill of the segment list
+  // and the end of the traffic before, and the tail the list's drain and the start of the traffic after.
+  function automatic void check_pace(string label, int first_segment, int first_event);
+    int first;
+    int last;
+    longint taken_cycles;
+    longint event_cycles;
+    real taken_pace;
+    real event_pace;
+    first = PACE_EDGE;
+    last = PACE_SEGMENTS - PACE_EDGE - 1;
+    taken_cycles = pace_starts[first_segment + last] - pace_starts[first_segment + first];
+    event_cycles = pace_ends[first_event + last] - pace_ends[first_event + first];
+    taken_pace = real'(taken_cycles) / real'(last - first);
+    event_pace = real'(event_cycles) / real'(last - first);
+    note($sformatf("prefetch %s: segments %0d to %0d taken in %0d cycles, %.2f cycles a segment, %.3f bytes a cycle",
+                   label, first, last, taken_cycles, taken_pace, PACE_LENGTH / taken_pace));
+    note($sformatf("prefetch %s: their events %0d cycles apart, %.2f cycles a segment, %.3f bytes a cycle", label,
+                   event_cycles, event_pace, PACE_LENGTH / event_pace));
+    if (board.rate_first_cycle < 0 || board.rate_first_cycle > pace_starts[first_segment + first])
+      fail($sformatf("prefetch %s: the engine had not yet held ingress back at segment %0d", label, first));
+    if (taken_cycles > PACE_CYCLES * (last - first))
+      fail($sformatf("prefetch %s: %0d segments taken in %0d cycles (%.2f a segment), %.3f bytes a cycle, fewer than two",
+                     label, last - first, taken_cycles, taken_pace, PACE_LENGTH / taken_pace));
+    if (event_cycles > PACE_CYCLES * (last - first))
+      fail($sformatf("prefetch %s: events of %0d segments %0d cycles apart (%.2f a segment), %.3f bytes a cycle, %s",
+                     label, last - first, event_cycles, event_pace, PACE_LENGTH / event_pace, "fewer than two"));
+  endfunction
+
+  // Scan rate of 10-byte segments before and after short segments with the start flag, all back to back
+  task automatic prefetch_rate();
+    int turn;
+    int short_segments;
+    longint start;
+
+    step = "prefetch: load";
+    note("prefetch: every letter in its own class in slice 0, z at one of its positions");
+    load(letter_tables());
+    set_enable(1'b1);
+    source.garbage = 1'b0;
+    source.gap_percent = 0;
+    sink.mode = SINK_ALWAYS;
+    turn = 0;
+    short_segments = 110;
+
+    // Open the rate window over all the traffic, two beats a 10-byte segment and one a short one
+    pace_starts.delete();
+    pace_ends.delete();
+    stall_run = 0;
+    board.rate_full = 1'b0;
+    board.rate_first_cycle = -1;
+    board.rate_last_cycle = -1;
+    board.rate_bytes = 0;
+    board.rate_beats = 0;
+    board.rate_lag = 0;
+    board.rate_held.delete();
+    board.rate_beats_left = 2 * (2 * PACE_SEGMENTS) + short_segments;
+    pace_active = 1'b1;
+
+    step = "prefetch: before";
+    note($sformatf("prefetch: %0d segments of %0d bytes on flows in turn", PACE_SEGMENTS, PACE_LENGTH));
+    queue_pace(turn);
+
+    // Send pairs of 2-byte segments on one flow, the second with the start flag, then start segments in turn
+    note("prefetch: then five pairs of 2-byte segments, the second with the start flag, and 100 with the start flag");
+    for (int pair = 0; pair < 5; pair++) begin
+      int flow;
+      flow = next_flow(turn);
+      send(flow, 1'b0, random_letters(2));
+      send(flow, 1'b1, random_letters(2));
+    end
+    repeat (short_segments - 10)
+      send(next_flow(turn), 1'b1, random_letters(2));
+    note($sformatf("prefetch: then %0d segments of %0d bytes again", PACE_SEGMENTS, PACE_LENGTH));
+    queue_pace(turn);
+
+    // Check each group of 10-byte segments once its events are out
+    start = cycle;
+    while (pace_ends.size() < PACE_SEGMENTS) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("prefetch: %0d of %0d events after 20,000 cycles", pace_ends.size(), PACE_SEGMENTS));
+        return;
+      end
+    end
+    check_pace("before", 0, 0);
+    step = "prefetch: after";
+    wait_idle();
+    pace_active = 1'b0;
+    if (pace_starts.size() != 2 * PACE_SEGMENTS + short_segments || pace_ends.size() != 2 * PACE_SEGMENTS)
+      fail($sformatf("prefetch: %0d segments and %0d events seen, %0d and %0d sent", pace_starts.size(),
+                     pace_ends.size(), 2 * PACE_SEGMENTS + short_segments, 2 * PACE_SEGMENTS));
+    else
+      check_pace("after", PACE_SEGMENTS + short_segments, PACE_SEGMENTS);
+    source.garbage = 1'b1;
+  endtask
+
+  task automatic test_prefetch();
+    limit_ns = 100000.0;
+    prefetch_rate();
+  endtask
+
   // Loaded and enabled, then no traffic and no accesses, for the idle power
   task automatic test_idle();
     nfa_pattern_set set;
@@ -2631,6 +2793,7 @@ module nfa_engine_tb;
       "reset_minimum": test_reset_minimum();
       "reset_sweep": test_reset_sweep();
       "random": test_random();
+      "prefetch": test_prefetch();
       "idle": test_idle();
       default: fail($sformatf("no test named %s", test));
     endcase
