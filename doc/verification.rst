@@ -122,8 +122,11 @@ What is checked
        decodes other than two bytes a cycle while the buffer is full. The
        flows run checks the payload bytes taken against two a cycle for
        64-byte and 128-byte segments of 48 flows, which switch flows every
-       32 or 64 cycles. The streams run fails when a burst of events leaves
-       slower than one event a cycle with ``m_axis_tready`` high.
+       32 or 64 cycles. It also fails when 10-byte segments on flows in turn
+       take more than 5 cycles each (fewer than two bytes a cycle), before or
+       after short segments with the start flag. The streams run fails when a
+       burst of events leaves slower than one event a cycle with
+       ``m_axis_tready`` high.
    * - Watchdog
      - Every run fails if nothing moves (no beat, event or access) for 20 us,
        or when it passes its time limit, and every wait in a run has its own
@@ -139,6 +142,14 @@ beats and counts their bytes. It also fails when the buffer stays full for
 fewer than 400 cycles, so that it never passes on a window too short to
 measure. The workload's rate check allows nothing, because its window counts
 the bytes that the engine decoded (see Figures).
+
+The 10-byte segments fill the 16-entry segment list, not the buffer, so the
+flows run times them by segment rather than by byte. Each group of 400 is
+timed from its 41st to its 360th segment, once from the first beats taken
+and once from the events of the last bytes. The 40 segments left out at
+each end hold the fill and drain of the segment list and the traffic on
+either side. The run also fails when the engine has not yet held ingress
+back by the 41st segment of the first group.
 
 An event burst is timed from the cycle in which its first event is taken to
 the cycle in which its last is taken, both counted. The burst of one slice
@@ -263,7 +274,14 @@ The references to findings are to the Design review document.
    * - ``+test=flows``
      - All 64 flows hold part of a match while the others run, then random
        interleaving of all flows with short, long and escaped segments, and
-       the scan rate with a flow switch every 64 or 128 bytes.
+       the scan rate with a flow switch every 64 or 128 bytes. After a core
+       reset, slice 0 gets a class for every letter and a ``z`` pattern, and
+       the run sends 400 segments of 10 random letters ending in ``z`` on
+       flows 1 to 7 and 0 in turn, then five pairs of 2-byte segments on one
+       flow with the start flag on the second, 100 2-byte segments with the
+       start flag, and the 400 segments again. All of it goes back to back
+       with ``m_axis_tready`` high. These last steps run alone with
+       ``+test=prefetch``.
      - finding 5
    * - ``+test=reload``
      - Flow 3 ends in ``a``, ``dc`` is loaded, flow 3 goes on with ``c``, with
