@@ -196,6 +196,16 @@ on the RTL only.
        save writes in the cycle after its switch and a fetch starts only
        from ``RESTORE_EMPTY``.
      - the restore register empties one cycle after it becomes ready
+   * - ``nfa_slice_context``
+     - At every first commit the announcement queue holds an entry, and its
+       head names the flow of the committing pair, so each segment takes
+       its own announcement.
+     - announcements captured eight cycles late (no entry), and the head
+       register loaded by every push (wrong entry)
+   * - ``nfa_slice_context``
+     - No announcement arrives while the queue holds ``ANNOUNCE_DEPTH``
+       entries.
+     - a queue of four entries
    * - ``nfa_merge``
      - ``arriving``, the registered copy of every slice's ``event_next``,
        equals ``event_valid`` in every cycle, so the grant can be picked
@@ -210,8 +220,8 @@ on the RTL only.
        cleared by the reset
 
 Each assertion was seen to fail on its planted fault and to pass on the RTL
-(``bench-4`` in the Bench runs record, and ``bench-6`` for the core
-registers).
+(``bench-4`` in the Bench runs record, ``bench-6`` for the core registers
+and ``bench-7`` for the announcement queue).
 
 Runs
 ----
