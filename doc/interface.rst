@@ -268,8 +268,9 @@ full and every event is taken at once (Verification plan, section Figures).
 The engine then takes one 8-byte beat every four cycles.
 
 A pair holds bytes of one flow, so a segment of an odd length loses half a
-pair. With the buffer full, a segment takes at least 3 cycles, and at least
-5 when its flow differs from the one before and it has no start flag.
+pair. With the buffer full, a run of segments takes at least 3 cycles a
+segment, and at least 5 a segment when each changes flow without the start
+flag.
 
 Registers and tables
 --------------------
