@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] load.tcl]
 # margin and a buffer's worth of delay.
 set hold_keep [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_BUFFER_PS)}]
 set trimmed 0
+set refused {}
 # An end is a register pin or an output port.
 foreach end [lmap path [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_SETUP_MARGIN) \
   -group_path_count 100000 -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}] {
@@ -29,7 +30,7 @@ foreach end [lmap path [find_timing_paths -path_delay max -corner slow -slack_ma
       }
       set inst [get_property $pin instance]
       if {[string match hold* [get_full_name $inst]] && [string match BUF* [get_property $inst ref_name]] &&
-          [get_property $pin slack_min] > $hold_keep} {
+          [lsearch -exact $refused [get_full_name $inst]] < 0 && [get_property $pin slack_min] > $hold_keep} {
         set victim [get_full_name $inst]
         break
       }
@@ -38,10 +39,17 @@ foreach end [lmap path [find_timing_paths -path_delay max -corner slow -slack_ma
       break
     }
     remove_buffers $victim
+
+    # Pass over a buffer that the resizer keeps
+    # It keeps one that it takes for a feedthrough or a constrained buffer, and the loop would try it for ever.
+    if {[get_cells -quiet $victim] ne ""} {
+      lappend refused $victim
+      continue
+    }
     incr trimmed
   }
 }
-puts "eco: took out $trimmed hold buffers"
+puts "eco: took out $trimmed hold buffers, and [llength $refused] could not be taken out"
 eco_timing "after taking out hold buffers"
 
 # Repair what setup still misses at the revision's period
