@@ -30,6 +30,8 @@ module nfa_engine_tb;
   localparam int PACE_CYCLES = 5;
   localparam int PACE_EDGE = 40;
   localparam int PACE_FLOWS = 8;
+  localparam int SPACED_PAIRS = 12;
+  localparam int SPACED_LEAD = 8;
 
   // Clocks and resets
   real period_ns = 0.694;
@@ -168,6 +170,8 @@ module nfa_engine_tb;
   bit pace_active = 1'b0;
   longint pace_starts [$];
   longint pace_ends [$];
+  bit spaced_active = 1'b0;
+  longint spaced_times [$];
 
   // Clocks
   initial begin
@@ -280,6 +284,8 @@ module nfa_engine_tb;
           time_burst_event();
         if (pace_active)
           pace_ends.push_back(cycle);
+        if (spaced_active)
+          spaced_times.push_back(cycle);
         board.take_event(m_tdata);
       end
     end
@@ -1180,6 +1186,10 @@ module nfa_engine_tb;
     step = "streams: event rate";
     event_rate();
 
+    // Time pairs that hit two words in every group
+    step = "streams: spaced pairs";
+    spaced_pairs();
+
     // Hit one word a group with both bytes of a pair, in both slots
     step = "streams: hit slots";
     note("streams: one hit word in every group of slice 0, pairs in both slots");
@@ -1262,6 +1272,65 @@ module nfa_engine_tb;
                        shared_events, shared_last - shared_first + 1));
     end
     wait_idle();
+  endtask
+
+  // Send pairs whose bytes hit two different words in every group of slice 0, with filler pairs between, in one
+  // segment, and time their events
+  // The slice takes one pair a cycle while the buffer holds bytes, and each hit pair gives a burst of two events a
+  // group that leave one a cycle with the merge queue empty. A hit pair comes every 2 * groups + 3 pairs, so every
+  // group's head and tail are empty again when the next one arrives, and then the slots have room for the pairs
+  // behind it. Each burst must therefore start exactly that many cycles after the one before and hold its events in
+  // consecutive cycles. The spacing is odd, so the hit pairs fill both slots in turn.
+  task automatic spaced_pairs();
+    int spacing;
+    int burst;
+    int first_word;
+    int second_word;
+    string filler;
+    string text;
+    longint expected;
+
+    spacing = 2 * groups + 3;
+    burst = 2 * groups;
+    filler = "qrstuxyz";
+    note($sformatf("streams: %0d pairs that hit two words in every group of slice 0, one every %0d pairs",
+                   SPACED_PAIRS, spacing));
+    text = "";
+    for (int i = 0; i < 2 * SPACED_LEAD; i++)
+      text = {text, string'(filler[random.below(8)])};
+    for (int j = 0; j < SPACED_PAIRS; j++) begin
+      first_word = (5 * j + 2) % 16;
+      second_word = (first_word + 1 + (7 * j) % 15) % 16;
+      text = {text, string'(SLOT_LETTERS[first_word]), string'(SLOT_LETTERS[second_word])};
+      for (int i = 0; i < 2 * spacing - 2; i++)
+        text = {text, string'(filler[random.below(8)])};
+    end
+
+    // Send the segment with every event taken at once
+    sink.mode = SINK_ALWAYS;
+    source.gap_percent = 0;
+    spaced_times.delete();
+    spaced_active = 1'b1;
+    send(46, 1'b1, text);
+    wait_idle();
+    spaced_active = 1'b0;
+
+    // Check the bursts against the pair spacing
+    note($sformatf("streams: %0d events in %0d cycles", spaced_times.size(),
+                   spaced_times.size() > 0 ? spaced_times[$] - spaced_times[0] + 1 : 0));
+    if (spaced_times.size() != SPACED_PAIRS * burst) begin
+      fail($sformatf("spaced pairs: %0d events taken, %0d expected", spaced_times.size(), SPACED_PAIRS * burst));
+      return;
+    end
+    foreach (spaced_times[i]) begin
+      expected = spaced_times[0] + spacing * (i / burst) + i % burst;
+      if (spaced_times[i] != expected) begin
+        fail($sformatf("spaced pairs: event %0d of hit pair %0d taken in cycle %0d, expected in %0d, %s",
+                       i % burst, i / burst, spaced_times[i], expected,
+                       spaced_times[i] > expected ? "fewer than two bytes a cycle" : "after a late first burst"));
+        return;
+      end
+    end
   endtask
 
   // Patterns for decoding and scan order
