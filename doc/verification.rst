@@ -126,7 +126,8 @@ What is checked
        take more than 5 cycles each (fewer than two bytes a cycle), before or
        after short segments with the start flag. The streams run fails when a
        burst of events leaves slower than one event a cycle with
-       ``m_axis_tready`` high.
+       ``m_axis_tready`` high, and when the events of spaced pairs that hit
+       every group of slice 0 fall behind two bytes a cycle.
    * - Watchdog
      - Every run fails if nothing moves (no beat, event or access) for 20 us,
        or when it passes its time limit, and every wait in a run has its own
@@ -159,6 +160,18 @@ is timed over the events taken while two or more slices owe events, at
 least 48 events must be taken in that state, and its window may be 2 cycles
 longer than the number of events in it, because the slices do not start and
 finish owing events in the same cycle.
+
+The spaced pairs are 12 hit pairs in one segment of a new flow, placed
+2G + 3 pairs apart, where G is the number of groups (4 at 1,024 positions
+and 7 at 1,792). The first byte of a hit pair hits one word and its second
+byte another word in every group of slice 0, and all other bytes hit
+nothing. Each hit pair gives a burst of 2G events. With ``m_axis_tready``
+high, the events of a burst must leave in consecutive cycles, and each
+burst must start exactly 2G + 3 cycles after the one before, because the
+slice takes one pair a cycle. The spacing lets every group's queued words
+leave before the next hit pair arrives, so the hit slots must take the
+pairs behind a hit pair without a stall. The spacing is odd, and the hit
+pairs therefore load the two slots of every group in turn.
 
 The RTL relies on internal rules that the bench cannot reach, because the
 sign-off command keeps the bench out of the design. They are written as
@@ -261,11 +274,13 @@ The references to findings are to the Design review document.
      - Dense hits in one slice (``aa``, ``q+``) under a toggling
        ``m_axis_tready``, in all four slices (``x``) under a random one,
        ``m_axis_tready`` low until ingress stops and then released, ingress
-       gaps, and event bursts from four slices. Last, with
+       gaps, and event bursts from four slices. Then, with
        ``m_axis_tready`` high, one byte that completes 16 patterns in each
        group of slice 0 and one that completes those and 16 more in each
        other slice are each sent twice into an idle engine, and each burst
-       is checked for one event a cycle.
+       is checked for one event a cycle. The spaced pairs follow, whose
+       bytes hit two words in every group of slice 0, and their bursts are
+       timed against two bytes a cycle.
      - findings 1, 2 (stalls) and 13
    * - ``+test=decode``
      - ``%61b``, ``%4z``, ``%%41``, case folding, escapes split across
