@@ -454,8 +454,11 @@ core is 316.764 x 239.760 um, or 317.844 x 240.840 um (76,549 um2, against
 the locked 76,640 um2) with its margins, and the top's die is 655.830 x
 549.720 um. Commit ``733c69e`` then changed the AHB-Lite slave, the core
 registers and the top's resets to mend two faults at the bus (Engine
-interface, Resets), and the RTL is frozen again there. The slice's RTL is
-unchanged, and the top's own logic synthesizes to 9,651 cells. The ECO
+interface, Resets), and commit ``614d2db`` the slice context's
+announcement queue, so that the flow prefetch keeps pace with the segments
+after short segments with the start flag. The RTL is frozen again at
+``614d2db``. The slice then synthesizes to 64,999 cells, 21 of them SRAMs,
+and the top's own logic to 9,923 cells, with the same outlines. The ECO
 revision at 1.5 GHz changes no RTL, and the base's floorplan, macros, pins,
 power grid and clock tree stay as the frozen RTL builds them.
 
@@ -491,12 +494,12 @@ global route overflowed (``runs/p1024-slice.rst``). The core is also a whole
 number of eight-row blocks (2.16 um), the period at which rows and M4 tracks
 repeat, so that the top's M4 tracks lie as far from each slice edge as in the
 base; the base's 888 rows already are. The derivative's slice core is
-193.104 x 231.120 um (856 rows, 58.2%) with channels of 15.02 um, and the
-slice is 194.184 x 232.200 um with its margins.
+193.158 x 231.120 um (856 rows, 58.15%) with channels of 15.02 um, and the
+slice is 194.238 x 232.200 um with its margins.
 
-The top's outline follows from the slice as in the base: 408.510 x
+The top's outline follows from the slice as in the base: 408.618 x
 532.440 um, with the same 12 um channels, 60 um spine, pin sides and macro
-placement. The spine is 400.5 um long against the base's 647.8 um, and it
+placement. The spine is 400.6 um long against the base's 647.8 um, and it
 still holds the segment buffer and flow table at its west end and the merge
 unit's region at its east end, with about 180 um between them. The die is
 higher than wide (1.30:1), and the floorplan check lists the miss against

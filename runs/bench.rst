@@ -609,3 +609,118 @@ the rest of the spread came from other work on the machine. Not run: the
 gate-level, mutant and goals checks, the ECO configuration, and the sizes
 1,280 and 1,536. At that commit the Engine interface document, section Resets, still gave
 the slave's release at the second ``hclk`` edge after ``hresetn`` rose.
+
+Flow prefetch after short start segments
+----------------------------------------
+
+``bench-7`` ran the bench of commit ``4d90bcf``, whose flows run now ends
+with the prefetch steps of the Verification plan, on the RTL of commit
+``526db97`` and on the mended slice context of commit ``614d2db``. On the
+old RTL each slice took the head off its announcement queue when a fetch of
+the restore register started, and released the register at a first commit
+only when it was not empty. After short segments with the start flag, a
+first commit could fall in the cycle that the empty register started the
+fetch for that very segment, and from then on every fetch named a segment
+that had already begun. Commit ``614d2db`` takes each entry off at the
+commit of its segment's first pair and releases the register at every first
+commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 10-byte segments on flows in turn, segments 40 to 359 of 400
+     - ``526db97``
+     - ``614d2db``
+   * - before the short segments, by first beats and by events
+     - 5.00 cycles a segment
+     - 5.00 cycles a segment
+   * - after the short segments, by first beats and by events
+     - 8.00 cycles a segment, 1.250 bytes a cycle
+     - 5.00 cycles a segment, 2.000 bytes a cycle
+   * - flows run
+     - fails at the prefetch steps
+     - passes
+
+The other eleven runs passed on both. The three new assertions of the slice
+context were seen to fail on planted copies of the mended RTL in the build
+folder, each at the assertion it was planted for, in every run that failed:
+announcements captured eight cycles late (every run, "commits with no
+announcement queued"), a head register loaded by every push (ten runs,
+"commits against the announcement of flow"), and a queue of four entries
+(the decode, flows and random runs, "meets a full queue"). The old queue
+order fails the first two in every run, since its head had always moved on
+to the next segment by the commit.
+
+A scratch run mode in the build folder, not committed, timed repeated
+patterns of segments on the mended RTL with the buffer full, from the
+acceptance of each segment's first beat, with no start flags. "Other" is a
+segment on a new flow and "same" one on the flow before. Each pattern ran
+200 times and was timed over periods 40 to 160, and the runs of one length
+ran 600 times and show every interval once the segment list had filled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern, repeated
+     - Cycles a period
+   * - runs of one flow, 0 to 5 bytes
+     - 3
+   * - runs of one flow, 8 bytes, 10 bytes
+     - 4, 5
+   * - each segment on a new flow, 0 to 5, 8 and 10 bytes
+     - 5
+   * - 1 byte other, 1 byte same
+     - 6
+   * - 1 byte other, 1 byte same, 1 byte same
+     - 9
+   * - 2 bytes same, 1 byte other
+     - 6
+   * - 5 bytes same, 1 byte other
+     - 6
+   * - empty other, empty same
+     - 6
+   * - 8 bytes same, 1 byte other
+     - 7
+   * - 2,000 segments of 0 to 8 bytes, each on one of 8 flows at random
+     - 4.59 a segment
+
+The flows run took 5.3 to 6.5 s with the prefetch steps, against 3.2 s
+before, and the twelve runs 49 to 50 s together in the bench check on a
+loaded machine. Not run here: the coverage, mutant and gate-level checks,
+which the sign-off runs of the Flow prefetch record give.
+
+Spaced pairs in every group
+---------------------------
+
+``bench-8`` ran the bench of commit ``0ca64e9``, whose streams run now ends
+with 12 pairs that hit two words in every group of slice 0, spaced so that
+both hit slots of each group are used in turn, and times their events. The
+derivative slice's mutant draw had kept ``first_single`` stuck at 0 in
+``slot_two[0]`` of group 1, which refuses the pair behind such a hit pair
+for one cycle. With that change planted in slice 0 by a copy of the RTL in
+the build folder, the streams run failed at 1,024 positions:
+
+.. code-block:: text
+
+   spaced pairs: event 0 of hit pair 1 taken in cycle 25491, expected in
+   25490, fewer than two bytes a cycle
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spaced pairs
+     - Planted, 1,024
+     - RTL, 1,024
+     - RTL, 1,792
+   * - events, cycles
+     - 96 in 135
+     - 96 in 129
+     - 168 in 201
+   * - bench
+     - streams run fails
+     - passes
+     - passes
+
+The step adds 241 cycles to the streams run at 1,792 positions. Its event
+count guard was not seen to fail, and the sizes 1,280 and 1,536 were not
+run.
