@@ -435,8 +435,8 @@ The bench files include their packages by path from the project root, with
 guards, so they build in any order. A run ends with ``BENCH PASS`` or with
 ``BENCH FAIL`` and the number of errors, and each error line gives the time,
 the ``clk`` cycle, what was expected and what was seen. A run stops after 20
-errors. The twelve runs take about 35 s together on the RTL at full size
-(31 to 38 s in ``bench-6``, with other work on the machine).
+errors. The twelve runs take 41 to 50 s together on the RTL in the
+sign-off runs of ``runs/prefetch.rst``, with other work on the machine.
 
 The bench sizes itself from ``PARAMS``, so the same runs check every accepted
 slice size. Add ``-DNFA_POSITIONS=1024`` (or 1,280 or 1,536) to the build to
@@ -485,10 +485,14 @@ them visible.
 Surviving mutants
 -----------------
 
-In the sign-off runs of the base recorded in ``runs/fabric-reset.rst``, the
-engine's draw caught 27 of the 30 mutants over all modules (26 are needed)
-and 19 of the 20 in control logic, with one more proved equivalent, and the
-slice's draw 28 of 30 and 16 of 20 (14 are needed). The survivors:
+The sign-off runs recorded in ``runs/prefetch.rst`` drew the same mutants
+for the base and the ECO revision, since they share the RTL. The engine's
+draw caught 27 of the 30 mutants over all modules (26 are needed) and 19 of
+the 20 in control logic (14 are needed), with one more proved equivalent,
+and the slice's draw 26 of 30 and 15 of 20, with the slice tested where it
+stands in the engine. The derivative's draws, made at 1,024 positions,
+caught 26 of 30 and 18 of 20 in the engine, with one more proved
+equivalent, and 26 of 30 and 16 of 20 in the slice. The survivors:
 
 .. list-table::
    :header-rows: 1
@@ -511,10 +515,35 @@ slice's draw 28 of 30 and 16 of 20 (14 are needed). The survivors:
        group 6 of slice 1 stuck at 0 (control)
      - open, needs a read-back of every self bit, about 860 more table
        writes
-   * - slice draw, ``nfa_slice_class``: bit 7 of class-map word 18 stuck
+   * - slice draws, ``nfa_slice_context``: ``wanted`` stuck at 0
+     - cannot be seen at the ports. The announcement queue keeps each
+       segment's entry until its first pair commits, so by the time a
+       switching pair is read the restore register holds or is fetching its
+       flow. Neither an abort nor a demand fetch then happens, and
+       ``wanted`` feeds nothing else. Reasoned from the RTL, and the
+       coverage check finds the demand fetch's branch never taken.
+   * - slice draws, ``nfa_sram_64x256``: the write enable of group 0's
+       context store high whenever the store is enabled
+     - cannot be seen at the ports. The store is enabled for a save or a
+       fetch, and a fetch then reads the old word before it writes the
+       save register's contents over it. The flow so written is saved
+       again when it is switched away, before the store can be read for it
+       again. Reasoned from the RTL, not proved.
+   * - slice draws, ``nfa_slice_context``: ``start`` stuck at 1 in the
+       store's enable (control)
+     - cannot be seen at the ports. The store then also reads in cycles
+       without a fetch, at the address of the queue's head, which does not
+       change while the restore register fills. Reasoned from the RTL, not
+       proved.
+   * - slice draws, ``nfa_slice_class``: bit 7 of class-map word 18 stuck
        at 0
-     - open, needs a class map that sets that bit and text that uses it
-   * - slice draw, ``nfa_slice_hits``: bit 38 of ring record 4 stuck at 0
+     - cannot be seen at the ports. The word's bytes (0x48 to 0x4B) are
+       upper case and are folded before the lookup.
+   * - slice draws, ``nfa_slice_hits``: bit 38 of ring record 4 stuck at 0
+     - cannot be seen at the ports. It holds bit 36 of an event offset, far
+       beyond any offset that a run reaches.
+   * - slice draws, ``nfa_slice_hits``: the slots' and heads' terms of the
+       busy flag stuck at 0 (control)
      - open
    * - slice draw, ``nfa_slice_config``: the reset term of group 5's
        self-bit enable stuck at 0 (control)
@@ -522,11 +551,17 @@ slice's draw 28 of 30 and 16 of 20 (14 are needed). The survivors:
    * - slice draw, ``nfa_slice_config``: the word match of group 5's
        self-bit enable stuck at 1 (control)
      - open, as for the self bits above
-   * - slice draw, ``nfa_slice_hits``: the slots' and heads' terms of the
-       busy flag stuck at 0 (control)
-     - open
-   * - slice draw, ``nfa_slice_gate``: the busy register inverted in the
+   * - slice draws, ``nfa_slice_gate``: the busy register inverted in the
        gate enable (control)
+     - open
+   * - derivative draws, ``nfa_slice_config``: the class-map region match
+       stuck at 1 in the class enable (control)
+     - open
+   * - derivative engine draw, ``nfa_slice_config``: the accept region match
+       stuck at 1 in group 0's accept enable of slice 1 (control)
+     - open
+   * - derivative engine draw, ``nfa_slice_vector``: bit 46 of the second
+       step of group 3 in slice 3 stuck at 1
      - open
 
 The flow table has no forward path. ``pending`` is high only in the cycle
@@ -534,29 +569,26 @@ after a write-back, and a write-back always comes with a consume, which clears
 ``wanted``, so a record is never read while a write-back waits. The flow
 table asserts this rule (see What is checked).
 
-The slice's own draw (``signoff/nfa_slice.toml``, 30 mutants over the slice's
-modules, with the slice tested where it stands in the engine) catches 27 of
-30, and its control draw passes. Two of its survivors cannot be seen at the
-ports: a bit of class word 18, whose bytes (0x48 to 0x4B) are upper case and
-are folded before the lookup, and bit 36 of an event offset, far beyond any
-offset that a run reaches. The third, ``slot_one[0]`` inverted in the room
-of a group's hit slots, is open.
-
 Coverage
 --------
 
 The sign-off command's coverage check runs all twelve runs on the RTL. In
-``bench-6`` it gives 99.9% of lines (1,218 of 1,219) and 99.6% of branches
-(539 of 541), against 90%. The wait of a save on the restore's low half,
-which no run reached, has been removed, and the context asserts that a save
-never meets that half. The line not reached is the ``default`` item of the
-table address decode in ``nfa_core_regs``, which a table access at offsets
-0x500 to 0x7FF of a slice would reach and which the tables run does not
-make. The other branch not reached is the ``else`` of ``ARMING`` in
-``nfa_core_regs``, taken only when the core leaves its reset with the
-request still high. The slave drops its request within three ``hclk``
-edges of seeing the core in reset, and the core reset lasts at least 16
-edges of each clock, so no legal stimulus reaches it.
+the engine's sign-off run of ``runs/prefetch.rst`` it gives 99.9% of lines
+(1,219 of 1,220) and 99.4% of branches (539 of 542), against 90%, and in
+the slice's 100% of lines and 99.5% of branches (199 of 200). The wait of a
+save on the restore's low half, which no run reached, has been removed, and
+the context asserts that a save never meets that half. The line not reached is the
+``default`` item of the table address decode in ``nfa_core_regs``, which a
+table access at offsets 0x500 to 0x7FF of a slice would reach and which the
+tables run does not make. The ``else`` of ``ARMING`` in ``nfa_core_regs``
+is taken only when the core leaves its reset with the request still high.
+The slave drops its request within three ``hclk`` edges of seeing the core
+in reset, and the core reset lasts at least 16 edges of each clock, so no
+legal stimulus reaches it. The slice context's demand fetch (the
+``read_flow`` branch of ``target_flow``) is taken only when the queue's head
+does not name the flow of a switching pair in the read stage, and each
+entry stays at the head until its segment's first pair commits, so no run
+reaches it either.
 
 Checks beyond the bench
 -----------------------
