@@ -613,3 +613,85 @@ record says otherwise. Hold is before hold repair.
      - 0
      -
      - ``fabric-reset.rst``
+   * - ``bench-7``
+     - both
+     - RTL bench, flow prefetch after short start segments
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``
+   * - ``bench-8``
+     - both
+     - RTL bench, spaced pairs in every group
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``
+   * - ``slice-route-12``
+     - slice
+     - GDS, after the RTL change of the slice context
+     - +11.3, extracted
+     - 0
+     - +8.8 (FF)
+     - 43 tracks over the reserve, with free tracks
+     - 0
+     - 14,408
+     - ``prefetch.rst``
+   * - ``top-route-21``
+     - top
+     - GDS, on ``slice-route-12``
+     - +12.9, extracted
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 2,223
+     - ``prefetch.rst``
+   * - ``eco-3``
+     - both, ECO revision
+     - ECO round 1 on ``slice-route-12`` and ``top-route-21``, GDS
+     - +3.3 (slice), +2.5 (top), extracted (0.666 ns)
+     - 0
+     - +8.8, +6.9 (FF)
+     - 0
+     - 0
+     -
+     - ``prefetch.rst``
+   * - ``p1024-slice-6``
+     - derivative slice
+     - GDS, after the RTL change of the slice context
+     - +15.1, extracted
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     -
+     - ``prefetch.rst``
+   * - ``p1024-top-7``
+     - derivative top
+     - GDS, on ``p1024-slice-6``
+     - +7.2, extracted
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 2,286
+     - ``prefetch.rst``
+   * - ``signoff-prefetch``
+     - all
+     - sign-off runs with ``--record`` and own checks of the three builds,
+       working build
+     - base +11.7 (slice), +20.7 (top); ECO +8.8, +5.5; derivative
+       +21.5, +17.8
+     - 0
+     - +8.4, +7.1; +8.8, +7.1; +3.6, +9.7 (FF)
+     - 0
+     - 0
+     -
+     - ``prefetch.rst``
