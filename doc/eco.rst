@@ -33,8 +33,11 @@ extraction at both corners, and times the function mode with the period file
 The top's round first takes out hold buffers on paths that fail setup, one
 at a time, while the hold through the buffer keeps the margin and
 ``ECO_HOLD_BUFFER_PS`` (30 ps) more, since flat timing reads the inputs'
-hold up to 10 ps worse than the top's own view. The final stage then writes fill, GDS,
-netlist, extraction and, for the slice, the abstract, as for the base.
+hold up to 10 ps worse than the top's own view. The resizer refuses to take
+out a buffer that it takes for a feedthrough or a constrained buffer. The
+round passes over such a buffer in its later searches and prints how many it
+could not take out (41 in run ``eco-3``). The final stage then writes fill,
+GDS, netlist, extraction and, for the slice, the abstract, as for the base.
 
 Touched instances
 -----------------
@@ -82,7 +85,7 @@ A master's function is its name before the drive strength, so
 (``INV``, ``CKINVDC``). Net connections are not compared.
 
 The base revision gives these limits (``make eco-checks`` in the
-``make signoff`` of the working build, ``runs/fabric-reset.rst``).
+``make signoff`` of the working build, ``runs/prefetch.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -93,15 +96,15 @@ The base revision gives these limits (``make eco-checks`` in the
      - Left out
      - Touched at most
    * - ``nfa_slice``
-     - 79,034
+     - 80,223
      - 21
-     - 160,311
-     - 2,371
+     - 160,527
+     - 2,406
    * - ``nfa_engine``
-     - 14,147
+     - 13,859
      - 9
-     - 140,277
-     - 424
+     - 139,924
+     - 415
 
 The check writes its figures to ``build/checks/work/<level>_eco_touched.txt``
 with a few instances of each class, and every change of another kind, as
@@ -121,8 +124,8 @@ comment lines. Two results are judged.
      - 0
 
 Note that the flow's timing repair also restructures logic. Between the top's
-clock tree DEF and its routed DEF of the base run ``top-route-20``, the repair
-added 59 logic cells (named ``remap*``) and removed 68, which the check counts
+clock tree DEF and its routed DEF of the base run ``top-route-21``, the repair
+added 16 logic cells (named ``remap*``) and removed 12, which the check counts
 as other changes. An ECO round must therefore keep its repair to sizing,
 threshold swaps and buffering.
 
@@ -212,7 +215,7 @@ On the base revision, timed on its final SPEF, the hand-off SDC of each level
 and mode gives the same worst slack at every corner as the constraints it was
 written from, read with their helper in a session of the same three corners.
 The table gives these slacks for the hand-off folders that the
-``make signoff`` of the working build wrote (``runs/fabric-reset.rst``).
+``make signoff`` of the working build wrote (``runs/prefetch.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -221,17 +224,17 @@ The table gives these slacks for the hand-off folders that the
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - ``nfa_slice`` func
-     - +20.21
-     - +5.69
+     - +11.32
+     - +8.80
    * - ``nfa_slice`` shift
-     - +7,726.21
-     - +5.69
+     - +7,717.32
+     - +8.80
    * - ``nfa_engine`` func
-     - +10.59
-     - +8.61
+     - +12.88
+     - +6.86
    * - ``nfa_engine`` shift
-     - +218.63
-     - +8.61
+     - +225.18
+     - +6.86
 
 Hand-off check
 ~~~~~~~~~~~~~~

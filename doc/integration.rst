@@ -47,8 +47,8 @@ mode (``func`` and ``shift``) and ``SHA256SUMS``. The views and how they are
 written are described in the ECO and hand-off notes (``doc/eco.rst``,
 section Hand-off views). Each corner's Liberty is written in a session that
 loads only that corner, so the fast view carries fast delays: its largest
-clock insertion at FF is 415.9 ps against 667.5 ps at SS at the top, and
-249.2 ps against 404.7 ps in the slice. The kit has one RC corner, so the
+clock insertion at FF is 372.1 ps against 581.8 ps at SS at the top, and
+225.4 ps against 357.3 ps in the slice. The kit has one RC corner, so the
 three SPEF files of a folder are one extraction.
 
 Each SDC stands alone: it sources no file and names no machine path, and
@@ -86,7 +86,7 @@ Pins
 
 The tables are written by ``doc/gen/pin_summary.py`` from the base
 revision's abstract LEF of each level (``build/<level>/abstract/``, runs
-``slice-route-11`` and ``top-route-20``); the ECO revision's LEFs give the same pins. A pin's side
+``slice-route-12`` and ``top-route-21``); the ECO revision's LEFs give the same pins. A pin's side
 is the die edge nearest to it.
 
 ``nfa_engine``, 338 signal pins:
@@ -94,54 +94,54 @@ is the die edge nearest to it.
 =============================== ====== ===== =====
 Pins                            Side   Layer Count
 =============================== ====== ===== =====
-``m_axis_tdata[*]``             east   M6       29
-``m_axis_tdata[*]``             east   M4       35
+``m_axis_tdata[*]``             east   M4       43
+``m_axis_tdata[*]``             east   M6       21
 ``m_axis_tready``               east   M4        1
-``m_axis_tvalid``               east   M4        1
-``ahb_addr[*]``                 north  M5       14
-``ahb_addr[*]``                 north  M3       18
-``ahb_burst[*]``                north  M5        2
-``ahb_burst[*]``                north  M3        1
-``ahb_prot[*]``                 north  M3        3
-``ahb_prot[*]``                 north  M5        1
-``ahb_rdata[*]``                north  M3       22
-``ahb_rdata[*]``                north  M5       10
-``ahb_ready``                   north  M5        1
+``m_axis_tvalid``               east   M6        1
+``ahb_addr[*]``                 north  M3       17
+``ahb_addr[*]``                 north  M5       15
+``ahb_burst[*]``                north  M3        2
+``ahb_burst[*]``                north  M5        1
+``ahb_prot[*]``                 north  M3        2
+``ahb_prot[*]``                 north  M5        2
+``ahb_rdata[*]``                north  M3       19
+``ahb_rdata[*]``                north  M5       13
+``ahb_ready``                   north  M3        1
 ``ahb_readyout``                north  M3        1
-``ahb_resp``                    north  M5        1
-``ahb_sel``                     north  M5        1
-``ahb_size[*]``                 north  M5        2
-``ahb_size[*]``                 north  M3        1
-``ahb_trans[*]``                north  M5        1
-``ahb_trans[*]``                north  M3        1
-``ahb_wdata[*]``                north  M3       17
-``ahb_wdata[*]``                north  M5       15
-``ahb_write``                   north  M3        1
-``hclk``                        north  M5        1
+``ahb_resp``                    north  M3        1
+``ahb_sel``                     north  M3        1
+``ahb_size[*]``                 north  M5        1
+``ahb_size[*]``                 north  M3        2
+``ahb_trans[*]``                north  M3        2
+``ahb_wdata[*]``                north  M3       20
+``ahb_wdata[*]``                north  M5       12
+``ahb_write``                   north  M5        1
+``hclk``                        north  M3        1
 ``hresetn``                     north  M5        1
 ``scan_en``                     north  M5        1
-``scan_in[*]``                  north  M3       20
 ``scan_in[*]``                  north  M5       16
-``scan_out[*]``                 north  M3       23
-``scan_out[*]``                 north  M5       13
+``scan_in[*]``                  north  M3       20
+``scan_out[*]``                 north  M3       19
+``scan_out[*]``                 north  M5       17
 ``clk``                         west   M6        1
-``rst_n``                       west   M4        1
-``s_axis_tdata[*]``             west   M4       39
+``rst_n``                       west   M6        1
 ``s_axis_tdata[*]``             west   M6       25
-``s_axis_tkeep[*]``             west   M4        4
+``s_axis_tdata[*]``             west   M4       39
 ``s_axis_tkeep[*]``             west   M6        4
-``s_axis_tlast``                west   M4        1
+``s_axis_tkeep[*]``             west   M4        4
+``s_axis_tlast``                west   M6        1
 ``s_axis_tready``               west   M4        1
-``s_axis_tuser[*]``             west   M6        2
-``s_axis_tuser[*]``             west   M4        5
-``s_axis_tvalid``               west   M6        1
+``s_axis_tuser[*]``             west   M6        3
+``s_axis_tuser[*]``             west   M4        4
+``s_axis_tvalid``               west   M4        1
 =============================== ====== ===== =====
 
 Ingress is on the west edge, match events on the east and AHB-Lite, the
 fabric clock and reset and scan on the north, as the specification places
-them. Each bus alternates between two layers along its edge. ``clk`` (y = 275.3 um) and
-``rst_n`` (y = 254.1 um) enter near the middle of the west edge, where the
-spine and the core clock's tree start.
+them. The pin placer puts each pin on either layer of its edge's pair, M4
+and M6 on the west and east edges and M3 and M5 on the north. ``clk``
+(y = 275.3 um) and ``rst_n`` (y = 303.8 um) enter near the middle of the
+west edge, where the spine and the core clock's tree start.
 
 ``nfa_slice``, 211 signal pins, all on the south edge on M5: the pair,
 configuration, event, credit and scan buses, ``clk``, ``reset``, ``busy``
@@ -183,15 +183,15 @@ top's M7 pins is outside these figures and is the chip's to budget.
      - ECO
    * - slice, from its M6 pins
      - 1.5%
-     - 0.75% (``nfa_slice``)
-     - 0.77% (``nfa_slice_eco``)
+     - 0.59% (``nfa_slice``)
+     - 0.60% (``nfa_slice_eco``)
    * - top, from its M7 pins
      - 1.0%
-     - 0.54% (``nfa_engine``)
-     - 0.55% (``nfa_engine_eco``)
+     - 0.53% (``nfa_engine``)
+     - 0.54% (``nfa_engine_eco``)
 
 The figures are the sign-off command's, from the ``make signoff`` of the
-working build with ``--record`` (``runs/fabric-reset.rst``).
+working build with ``--record`` (``runs/prefetch.rst``).
 
 Clocks
 ------
@@ -231,28 +231,28 @@ and the mean arrival at the registers that the SDC's port delays count from:
      - FF min / max
      - Mean arrival SS, TT, FF
    * - base, ``clk``
-     - 552.0 / 667.5 ps
-     - 418.9 / 505.0 ps
-     - 342.7 / 415.9 ps
-     - 663.8, 501.6, 409.5 ps
+     - 475.7 / 581.8 ps
+     - 364.8 / 446.5 ps
+     - 302.0 / 372.1 ps
+     - 570.9, 433.4, 355.9 ps
    * - ECO, ``clk``
-     - 552.1 / 667.5 ps
-     - 419.0 / 505.0 ps
-     - 342.7 / 415.9 ps
-     - 663.8, 501.6, 409.5 ps
+     - 475.7 / 581.9 ps
+     - 364.8 / 446.6 ps
+     - 302.0 / 372.2 ps
+     - 570.7, 433.3, 355.9 ps
    * - both, ``hclk``
      -
      -
      -
-     - 138.5, 104.1, 85.0 ps
+     - 116.5, 83.5, 65.2 ps
 
 The figures are from the hand-off folders that the ``make signoff`` of the
-working build wrote (``runs/fabric-reset.rst``).
-The core clock's insertion includes the slices' own trees (about 395 ps of
+working build wrote (``runs/prefetch.rst``).
+The core clock's insertion includes the slices' own trees (about 347 ps of
 it at SS) and the root-level clock gates that the idle limit needs. The
 skew of the core domain across both levels, SRAM clock pins included, is
-read by the project's flat check in the same run: 99.3 ps at SS in the base
-(limit 120 ps) and 99.2 ps in the ECO revision.
+read by the project's flat check in the same run: 83.1 ps at SS in both
+revisions (limit 120 ps).
 
 Resets
 ------
@@ -344,23 +344,22 @@ another threshold voltage, hold buffers added or taken out, and nets
 rerouted around them. The logic, ports, pins, outline, macros, power grid and
 clock tree are the base's, which the ECO sign-off's frozen check confirms.
 For the chip, in the ``make signoff`` of the working build
-(``runs/fabric-reset.rst``):
+(``runs/prefetch.rst``):
 
 * ``clk`` runs at 666 ps instead of 694 ps, and every core-side budget stays
   the same in ps;
 * the hand-off Liberty arcs change where the rounds touched port paths, at
-  the lowest table entry by up to 37 ps at SS at the top
-  (``m_axis_tdata[19]``) and 36 ps in the slice (``event_offset[4]``), and
-  the insertion delays by less than 0.1 ps;
-* the slice's round touched 39 of its 79,034 placed instances (0.05%: 37
-  resized, 2 hold buffers added) and the top's 158 of 14,147 (1.12%: 147
-  resized, 7 hold buffers taken out of ``m_axis_tdata`` paths, 4 added), by
-  the project's touched-instance check;
-* hold at FF is +7.4 ps at the top and +2.8 ps flat (on ``s_axis_tdata[27]``),
-  against +9.9 and +5.7 ps in the base, after the specification's 8 ps of
-  hold uncertainty;
-* setup at SS is +2.8 ps at the top, +13.8 ps in the slice and +6.4 ps
-  flat, against +18.3, +22.4 and +10.6 ps in the base at 694 ps.
+  the lowest table entry by up to 46 ps at SS at the top
+  (``m_axis_tdata[42]``) and 41 ps in the slice (``event_offset[4]``), and
+  the insertion delays by 0.2 ps at most;
+* the slice's round touched 299 of its 80,223 placed instances (0.37%, all
+  resized) and the top's 204 of 13,859 (1.47%: 195 resized, 8 hold buffers
+  taken out, 1 added), by the project's touched-instance check;
+* hold at FF is the same in both revisions, +7.1 ps at the top and +6.9 ps
+  flat (both on ``ahb_wdata[9]``), after the specification's 8 ps of hold
+  uncertainty;
+* setup at SS is +5.5 ps at the top, +8.8 ps in the slice and +4.2 ps
+  flat, against +20.7, +11.7 and +12.9 ps in the base at 694 ps.
 
 Derivative of 1,024 positions
 -----------------------------
@@ -374,7 +373,7 @@ all`` into ``build/nfa_slice_p1024/`` and ``build/nfa_engine_p1024/``, and
 signed off at 1.44 GHz by ``signoff/nfa_slice_p1024.toml`` and
 ``signoff/nfa_engine_p1024.toml``, both with SIGNOFF PASS on the working
 build with ``--record``, in the derivative's steps of ``make signoff`` run by
-their own commands (``runs/fabric-reset.rst``). Its hand-off folders hold the
+their own commands (``runs/prefetch.rst``). Its hand-off folders hold the
 same views as the base's and were rebuilt by those steps. No clean-checkout
 release run of this design has been made.
 
@@ -386,67 +385,68 @@ release run of this design has been made.
      - Area
      - SRAMs
    * - ``nfa_engine``
-     - 408.510 x 532.440 um
-     - 217,507 um2
+     - 408.618 x 532.440 um
+     - 217,565 um2
      - 53: 48 ``fakeram7_64x256`` in the slices, 3 ``fakeram_256x64``,
        2 ``fakeram7_64x28``
    * - ``nfa_slice``
-     - 194.184 x 232.200 um
-     - 45,090 um2
+     - 194.238 x 232.200 um
+     - 45,102 um2
      - 12 ``fakeram7_64x256``
 
 The routing layers, the slices' orientations and the grid are the base's.
 The die is higher than wide, and the pins keep their sides: ingress,
-``clk`` (y = 265.7 um) and ``rst_n`` (y = 243.6 um) on the west edge of the
+``clk`` (y = 266.7 um) and ``rst_n`` (y = 277.8 um) on the west edge of the
 spine, match events on its east edge, and AHB-Lite, ``hclk``, ``hresetn``
 and scan on the north edge over the channel between the north slices. The
 table is written by ``doc/gen/pin_summary.py`` from the derivative's
-abstract LEF (``build/nfa_engine_p1024/abstract/``, run ``p1024-top-6``).
+abstract LEF (``build/nfa_engine_p1024/abstract/``, run ``p1024-top-7``).
 
 ``nfa_engine`` of the derivative, 338 signal pins:
 
 =============================== ====== ===== =====
 Pins                            Side   Layer Count
 =============================== ====== ===== =====
-``m_axis_tdata[*]``             east   M4       44
-``m_axis_tdata[*]``             east   M6       20
-``m_axis_tready``               east   M6        1
-``m_axis_tvalid``               east   M4        1
-``ahb_addr[*]``                 north  M5       15
-``ahb_addr[*]``                 north  M3       17
+``m_axis_tdata[*]``             east   M6       23
+``m_axis_tdata[*]``             east   M4       41
+``m_axis_tready``               east   M4        1
+``m_axis_tvalid``               east   M6        1
+``ahb_addr[*]``                 north  M3       18
+``ahb_addr[*]``                 north  M5       14
 ``ahb_burst[*]``                north  M3        2
 ``ahb_burst[*]``                north  M5        1
 ``ahb_prot[*]``                 north  M3        2
 ``ahb_prot[*]``                 north  M5        2
-``ahb_rdata[*]``                north  M5       14
-``ahb_rdata[*]``                north  M3       18
-``ahb_ready``                   north  M3        1
-``ahb_readyout``                north  M5        1
-``ahb_resp``                    north  M3        1
-``ahb_sel``                     north  M5        1
-``ahb_size[*]``                 north  M3        2
+``ahb_rdata[*]``                north  M3       19
+``ahb_rdata[*]``                north  M5       13
+``ahb_ready``                   north  M5        1
+``ahb_readyout``                north  M3        1
+``ahb_resp``                    north  M5        1
+``ahb_sel``                     north  M3        1
 ``ahb_size[*]``                 north  M5        1
-``ahb_trans[*]``                north  M3        2
-``ahb_wdata[*]``                north  M5       14
+``ahb_size[*]``                 north  M3        2
+``ahb_trans[*]``                north  M3        1
+``ahb_trans[*]``                north  M5        1
 ``ahb_wdata[*]``                north  M3       18
+``ahb_wdata[*]``                north  M5       14
 ``ahb_write``                   north  M3        1
-``hclk``                        north  M3        1
-``hresetn``                     north  M5        1
+``hclk``                        north  M5        1
+``hresetn``                     north  M3        1
 ``scan_en``                     north  M5        1
 ``scan_in[*]``                  north  M3       21
 ``scan_in[*]``                  north  M5       15
-``scan_out[*]``                 north  M5       16
-``scan_out[*]``                 north  M3       20
+``scan_out[*]``                 north  M5       15
+``scan_out[*]``                 north  M3       21
 ``clk``                         west   M4        1
 ``rst_n``                       west   M6        1
-``s_axis_tdata[*]``             west   M4       37
-``s_axis_tdata[*]``             west   M6       27
-``s_axis_tkeep[*]``             west   M4        5
-``s_axis_tkeep[*]``             west   M6        3
-``s_axis_tlast``                west   M6        1
+``s_axis_tdata[*]``             west   M4       36
+``s_axis_tdata[*]``             west   M6       28
+``s_axis_tkeep[*]``             west   M4        4
+``s_axis_tkeep[*]``             west   M6        4
+``s_axis_tlast``                west   M4        1
 ``s_axis_tready``               west   M6        1
-``s_axis_tuser[*]``             west   M4        4
-``s_axis_tuser[*]``             west   M6        3
+``s_axis_tuser[*]``             west   M6        2
+``s_axis_tuser[*]``             west   M4        5
 ``s_axis_tvalid``               west   M4        1
 =============================== ====== ===== =====
 
@@ -455,7 +455,7 @@ its south edge. The supplies are the base's nets and layers: 148 vertical
 M7 straps of each net at the top, 0.544 um wide at a 2.7 um pitch from
 x = 5.724 um to 403.974 um and from y = 4.041 um to about 528.4 um, and 43
 horizontal M6 straps of each net in the slice. The static IR drop is
-0.80% in the slice and 0.44% at the top (limits 1.5% and 1.0%).
+0.52% in the slice and 0.44% at the top (limits 1.5% and 1.0%).
 
 .. list-table::
    :header-rows: 1
@@ -466,33 +466,33 @@ horizontal M6 straps of each net in the slice. The static IR drop is
      - FF min / max
      - Mean arrival SS, TT, FF
    * - top, ``clk``
-     - 357.4 / 466.2 ps
-     - 272.5 / 355.0 ps
-     - 224.3 / 292.8 ps
-     - 480.8, 359.9, 291.7 ps
+     - 417.7 / 533.6 ps
+     - 314.9 / 402.9 ps
+     - 255.3 / 329.1 ps
+     - 534.6, 401.2, 325.8 ps
    * - top, ``hclk``
-     - 152.4 / 161.2 ps
-     - 117.8 / 124.5 ps
-     - 97.3 / 103.1 ps
-     - 193.8, 141.8, 113.1 ps
+     - 137.2 / 147.0 ps
+     - 105.4 / 113.2 ps
+     - 87.0 / 94.3 ps
+     - 174.9, 128.5, 102.4 ps
    * - slice, ``clk``
-     - 225.7 / 315.3 ps
-     - 169.3 / 242.8 ps
-     - 137.1 / 202.7 ps
-     - 300.4, 227.5, 187.3 ps
+     - 247.8 / 344.4 ps
+     - 186.3 / 259.6 ps
+     - 151.6 / 212.2 ps
+     - 335.0, 250.7, 203.8 ps
 
 The figures come from the derivative's abstracts and hand-off SDCs. The
-flat skew of the core domain, SRAMs included, is 92.6 ps at SS.
+flat skew of the core domain, SRAMs included, is 100.3 ps at SS.
 
 Against the base, the derivative differs in these ways:
 
 * each slice has four stripes of macros instead of seven, and its core is
   widened to 1.2 times as high as wide, with 15.02 um channels;
-* the engine's die is 217,507 um2 against 360,523 um2 (39.7% smaller), with
+* the engine's die is 217,565 um2 against 360,523 um2 (39.7% smaller), with
   53 SRAMs instead of 89;
-* setup at SS is +23.2 ps in the slice, +22.4 ps at the top and
-  +16.3 ps flat; hold is +3.9 ps at FF in the slice (+0.5 ps at TT, the
-  thinnest margin of the derivative), +9.1 ps at the top and +8.7 ps flat;
+* setup at SS is +21.5 ps in the slice, +17.8 ps at the top and
+  +7.2 ps flat; hold at FF is +3.6 ps in the slice, the thinnest margin of
+  the derivative, +9.7 ps at the top and +7.4 ps flat;
 * no ECO revision at 1.5 GHz exists for it.
 
 Top-level DRC
@@ -501,7 +501,7 @@ Top-level DRC
 The sign-off command's DRC deck reads the top on a draw of windows, not the
 whole die, and takes the slices as checked by their own run, in which the
 slice's DRC also reads a draw. In the sign-off of the working build
-(``runs/fabric-reset.rst``), the base read 726 of the top's 3,630 windows
+(``runs/prefetch.rst``), the base read 726 of the top's 3,630 windows
 and 160 of the slice's 800, and found no violation; the ECO revision's
 runs read the same windows and found none either. The derivative read 443
 of its top's 2,214 windows and 96 of its slice's 480, and found none. The
@@ -528,9 +528,9 @@ Requirements not met
        The Floorplan section of the Engine plan gives the arithmetic. Listed
        in the pending list as ``nfa_engine_aspect``.
    * - the derivative's top is about 2:1
-     - 1.30:1 higher than wide (408.510 x 532.440 um)
+     - 1.30:1 higher than wide (408.618 x 532.440 um)
      - the derivative keeps the base's grid, spine and channels, and its
-       slices of 194.184 x 232.200 um make the die higher than wide. Listed
+       slices of 194.238 x 232.200 um make the die higher than wide. Listed
        as ``p1024_nfa_engine_aspect``.
 
 The ECO revision meets every other target at 1.5 GHz; the figures of both

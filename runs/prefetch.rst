@@ -32,9 +32,11 @@ Layouts
 The slice's RTL changed, so both levels of all three builds were laid out
 again by new runs of the same scripts at eight threads, and the ECO
 revision by the same ECO rounds on the new base. The slice's synthesis gives
-64,978 cells and 21 SRAMs (64,349 before), the same outline of 316.764 x
+64,978 cells and 21 SRAMs (64,349 before), the same core of 316.764 x
 239.760 um at 58.02%, and the top's outline, grid and slice placements are
-unchanged. Figures from the flow's final reports and the project's flat
+unchanged. The derivative's slice synthesizes to 41,738 cells, and its core
+grew by one site to 193.158 um, so its slice is 194.238 x 232.200 um and
+its top 408.618 x 532.440 um, with the same channels. Figures from the flow's final reports and the project's flat
 checks, setup at SS and hold at FF.
 
 .. list-table::
@@ -181,6 +183,13 @@ the slice's 100% of lines and 99.5% of branches. The project's own checks:
    p1024_nfa_engine_flat_setup                 7.159ps  PASS
    p1024_nfa_engine_flat_skew                100.308ps  PASS
    signoff: every step ran, and every miss of the project's checks is pending
+
+The hand-off comparison of the ECO and hand-off notes (each level's and
+mode's stand-alone SDC against the constraints it was written from, on the
+final SPEF with three corners loaded) was made again on the final hand-off
+folders, in read-only sessions whose scripts were not kept. The worst slacks
+were equal for all four levels and modes at all three corners, and the ECO
+and hand-off notes give them.
 
 Not run: a clean-checkout ``make signoff`` with the release bars of this
 design, and the base slice's sign-off with the final bench.
